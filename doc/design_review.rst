@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the
+plan only, working concrete cases through it by hand. A second reading of the
+plan added the cases marked R2. The specification that followed changed the
+architecture (lead steps, per-channel sampling, causal vertical filter), and
+was reviewed the same way from the requirements and the specification alone;
+those cases are marked S. Each row gives the failing case, its
+severity, what was changed (or why nothing was), and the bench run or flow run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With the drain tied to the newest tap, a background at x2 = x + 0.5
+       followed by an object at x2 = x + 8.5 put every object tap past the
+       window's end, and the object was lost.
+     - high
+     - The window moves with the source pixel at a signed lead, so any
+       disparity from L + 1 to L + N - 3 lands whole.
+     - ``workload`` (steps of +8 and -8 inside the band), ``window`` (ramp
+       across the band, overrun just outside it)
+   * - DR-2
+     - One channel was stored per site and the channel order stepped per line,
+       so a pure red field came out black on red subpixels.
+     - high
+     - A view is 640 x 1080 view pixels of three channels; a line-memory word
+       holds eight 30-bit view pixels, and vertical taps take the same
+       channel.
+     - ``edges`` (flat red, green, blue and white frames in all six views)
+   * - DR-3
+     - One vertical phase served two panel rows, and after a wrap of phi the
+       previous lines' site was one pixel off the slant.
+     - medium
+     - One view row per source line; the site offset of each stored line
+       follows from the wraps of phi.
+     - ``edges`` (horizontal edge, slant that wraps phi within three lines)
+   * - DR-4
+     - A sharpening phase on 0, 1023, 1023, 0 gives 1151, which a 10-bit
+       line-memory sample cannot hold.
+     - medium
+     - The horizontal output is rounded and clamped to 10 bits before it is
+       stored.
+     - ``edges`` (sharpening table on a step edge)
+   * - DR-5
+     - Taps before position 0 set the drop flag in every pass, and taps past
+       W - 1 left stale entries for the next view.
+     - high
+     - Taps outside 0 to W - 1 are never written and never counted, and every
+       pass drains to W - 1.
+     - ``edges`` (right edge shifted out of the line in two successive passes,
+       flags checked)
+   * - DR-6
+     - A 32-bit beat cannot carry a value, a 12-bit row and a 14-bit column.
+     - medium
+     - The beat carries the value, the panel column and the row offset; line
+       and view follow from the framing.
+     - every run checks every beat's column and row against the model
+   * - DR-7
+     - A reset during a long output stall never reached registers behind a
+       closed clock gate, and a reset in mid configuration word left the word
+       count at 3.
+     - high
+     - The synchronised reset is ORed into every gate enable and register-file
+       write enable; ``rst_core_n`` stays low for three cycles.
+     - ``reset_stall`` (reset during a 200-cycle stall, reset in mid packet
+       with no ``MATRIX_ADDR`` afterwards); gate-level runs from random and
+       all-ones starts
+   * - DR-8
+     - A tap and the drain on one entry in one cycle left a ghost or lost a
+       nearer tap silently.
+     - medium
+     - A tap on the drained position is late: the clear wins and the tap is
+       counted.
+     - ``window`` (backward step onto the drain position)
+   * - DR-9
+     - ``s_axis_tready`` stayed high in the cycle in which the skid buffer
+       cleared, so a beat was taken and lost.
+     - medium
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the synchronised
+       reset after their port registers; the beats around a reset are stated.
+     - ``reset`` (a handshake offered in every cycle around assertion and in
+       the first cycle after release, both streams)
+   * - DR-10
+     - A cell ceiling of 100,000 lets a netlist of 150,000 cells pass.
+     - medium
+     - None: the ceiling is twice the estimate on purpose. The synthesised
+       count is reported against 50,000 and sets ``ACCUM_ENTRIES``.
+     - first synthesis record in ``runs/``
+   * - DR-11
+     - A sequencer idling 900 cycles between passes needs 16,920 cycles a
+       line, yet printed 1000 pixels per kcycle.
+     - medium
+     - The bench also reports the most cycles per line, at most 16,397.
+     - ``workload`` (``FIGURE line_cycles``)
+   * - DR-12
+     - The fakeram Liberty already carries about 2.9 mW of clock power, so
+       IR would be judged at 4.5 to 6.5 mW a macro.
+     - medium
+     - The flow writes run-time Liberty copies without power tables for
+       sign-off.
+     - sign-off power report, ``power/instances.tsv``
+   * - DR-13
+     - At the 52% outline the east band from x = 125 is 2.8 um short.
+     - medium
+     - Bands are derived from the outline, the east one from the east edge,
+       and the floorplan check holds the channel widths.
+     - floorplan check in CI
+   * - DR-14
+     - Registers at 300 +/- 10 ps with port registers at 360 ps meet the
+       skew limit but sit 60 ps off the mean.
+     - medium
+     - Port registers within 25 ps of the mean arrival.
+     - clock tree record, own latency report
+   * - R2-1
+     - A fixed lead bounds the disparity range of a pass to about 13 pixels at
+       16 entries, so a smooth slope from 0 to 40 pixels lost 60% of the line.
+     - high
+     - The lead follows the disparity by one position a pixel: an up-step
+       costs one drain-only cycle, a down-step skips a drain. A steady lead
+       keeps one pixel a cycle.
+     - ``window`` (slope of 0 to 40 pixels, down-step)
+   * - R2-2
+     - Position ``D + N`` shares its entry with the position drained in the
+       same slot, so a tap there read the old sums or was cleared.
+     - medium
+     - A tap on that entry sees it empty and its write wins over the clear.
+     - ``window`` (tap on the far end of the window)
+   * - R2-3
+     - A phase step in 1/16 pixel drifts off the panel lattice: after 72 lines
+       of a 1/3-pixel slant it was 1.5 pixels off.
+     - medium
+     - Phase and slant are held with 16 fraction bits and rounded to 1/16 only
+       for the coefficient phase.
+     - ``edges`` (slant of 1/3 pixel over the frame)
+   * - R2-4
+     - Red, green and blue were sampled at one site although their subpixels
+       lie up to two source pixels apart, leaving colored fringes.
+     - medium
+     - Each view has a horizontal offset and a vertical phase for each
+       channel.
+     - ``edges`` (per-channel offsets), ``random``
+   * - R2-5
+     - A zero-weight tap of a nearer pixel replaced visible background with
+       an empty entry.
+     - medium
+     - A tap of zero weight is never written.
+     - ``splat_rules`` (zero-weight tap beside background)
+   * - S-1
+     - A single start lead cannot serve lines whose left edge disparity
+       differs by more than the window: a foreground of disparity 40 at the
+       line start lost 28 pixels to one-position up-steps.
+     - high
+     - An up-step drains as many positions as the far tap needs, at one
+       cycle each.
+     - ``window`` (foreground at the line start with a low lead)
+   * - S-2
+     - On a panel whose subpixel color follows the column, a slant that is not
+       a multiple of half a pixel sends a channel to columns of another color.
+     - high for a stripe panel
+     - None yet: taking the channel from the column needs three channels at
+       every stored site, three times the line memory. The limit is stated in
+       the specification and stays open.
+     - none (listed as open)
+   * - S-3
+     - The throughput section left out the pre-drain, the tail drain and the
+       pipeline latency, and measured one lead only.
+     - medium
+     - The pass cycle count is stated by its parts, and the workload uses
+       leads of 127 and -128.
+     - ``workload`` (``FIGURE line_cycles``)
+   * - S-4
+     - The specification had no floorplan, clock or power section.
+     - medium
+     - Added, with the outline derivation.
+     - floorplan check in CI
+   * - S-5
+     - The column clamp folded several beats onto the edge column.
+     - low
+     - A clamped beat is flagged off-panel.
+     - ``edges``, ``random``
+   * - S-6
+     - The line budget of 16,397 cycles is rounded up from 16,396.6.
+     - low
+     - None: the limit is the specification's, and the measured figure is
+       far below it.
+     - ``workload``
+   * - S-7
+     - A matrix beat taken at the second edge after the reset pin falls could
+       still write memory after the reset acts.
+     - low
+     - No memory is written while the synchronised reset is high.
+     - ``reset_stall``
+   * - S-8
+     - Four taps written every cycle needs a splat kernel with no zero weight.
+     - low
+     - The workload's kernel has none.
+     - ``workload``
