@@ -301,16 +301,19 @@ module vse_splat #(
   // WINDOW STATE
 
   // Entries are counted from the pass's first drain position, which is entry
-  // 0. This is p mod N up to a fixed rotation, which no port can see.
+  // 0, so position p sits in entry p mod N up to a rotation that no port can
+  // see. Only the running index is kept, since N need not be a power of two.
   logic signed [7:0]  lead;
+  logic signed [13:0] lead_drain;      // L0 - 1
   logic signed [13:0] start_drain;
   logic [6:0]         start_predrain;
   logic [6:0]         predrain_next;
   logic               state_clock;
 
   assign lead = $signed(cfg_lead[8*pass_view +: 8]);
-  assign start_drain = (lead >= 8'sd2) ? 14'sd0 : 14'(lead) - 14'sd1;
-  assign start_predrain = (lead >= 8'sd2) ? 7'(lead - 8'sd1) : 7'd0;
+  assign lead_drain = 14'(lead) - 14'sd1;
+  assign start_drain = (lead >= 8'sd2) ? 14'sd0 : lead_drain;
+  assign start_predrain = (lead < 8'sd2) ? 7'd0 : (11'(lead - 8'sd1) > cfg_width) ? 7'(cfg_width) : 7'(lead - 8'sd1);
   assign predrain_next = predrain_left - 7'(predrain_slot);
 
   vse_clock_gate u_state_gate (
@@ -336,8 +339,15 @@ module vse_splat #(
       accum_done <= 1'b0;
       last_position <= cfg_width - 11'd1;
     end else begin
-      if (drains) begin
+      // The last pre-drain slot moves straight to L0 - 1, past positions
+      // beyond the line that would emit nothing. The register file is empty
+      // then, so the entry count may go on from anywhere.
+      if (predrain_slot & (predrain_left == 7'd1)) begin
+        next_drain <= lead_drain;
+      end else if (drains) begin
         next_drain <= next_drain + 14'sd1;
+      end
+      if (drains) begin
         next_entry <= (next_entry == INDEX_BITS'(ENTRIES - 1)) ? '0 : next_entry + 1'b1;
         drain_select <= {drain_select[ENTRIES-2:0], drain_select[ENTRIES-1]};
       end
