@@ -79,8 +79,10 @@ that covers it. Bench runs are named by their ``+test`` argument.
        nearer tap silently.
      - medium
      - A tap on the drained position is late: the clear wins and the tap is
-       counted.
-     - ``window`` (backward step onto the drain position)
+       counted. With the lead steps of R2-1 such a tap becomes a down-step,
+       and only taps behind the drained position stay late.
+     - ``window`` (backward step onto the drain position, then onto the last
+       drained position)
    * - DR-9
      - ``s_axis_tready`` stayed high in the cycle in which the skid buffer
        cleared, so a beat was taken and lost.

@@ -209,7 +209,11 @@ slot's window and its entry.
 
 - A tap at ``p <= D`` is late, and a tap at ``p > D + N`` is beyond the
   window. Both are dropped and set ``status_tap_dropped``. A tap on the
-  position drained in the same slot is late: the clear wins.
+  position drained in the same slot is late: the clear wins. The lead steps
+  make the last two cases unreachable from pixel traffic: an up-step always
+  brings the last in-line tap into the window, and a pixel whose near tap
+  would meet the drain takes a down-step instead. Late taps therefore come
+  only from backward steps of more than the window allows.
 - The entry of ``D + N`` is the entry drained in the same slot. A tap there
   sees the entry as empty, and its write wins over the clear.
 - Otherwise, with tap depth ``dt``, weight ``w`` and entry depth ``De``:
