@@ -94,8 +94,9 @@ that covers it. Bench runs are named by their ``+test`` argument.
    * - DR-10
      - A cell ceiling of 100,000 lets a netlist of 150,000 cells pass.
      - medium
-     - None: the ceiling is twice the estimate on purpose. The synthesised
-       count is reported against 50,000 and sets ``ACCUM_ENTRIES``.
+     - None: the ceiling is twice the estimate on purpose. The first
+       synthesis gave 67,146 cells at 16 entries and 65,208 at 12, so
+       ``ACCUM_ENTRIES`` is 12.
      - first synthesis record in ``runs/``
    * - DR-11
      - A sequencer idling 900 cycles between passes needs 16,920 cycles a

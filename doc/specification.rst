@@ -148,8 +148,8 @@ nearer object does not erase the background that it does not cover.
 Accumulator register file
 -------------------------
 
-The register file has ``N = ACCUM_ENTRIES`` entries (12 to 24, 16 planned) of
-64 bits: three 16-bit color sums ``S_r``, ``S_g``, ``S_b``, an 8-bit weight
+The register file has ``N = ACCUM_ENTRIES`` entries of 64 bits (12 to 24 are
+legal; 12 were chosen at the first synthesis, see Budgets): three 16-bit color sums ``S_r``, ``S_g``, ``S_b``, an 8-bit weight
 sum ``Ws`` and an 8-bit depth ``De``. Position ``p`` lives in entry
 ``p mod N``. An entry with ``Ws = 0`` is empty. The register file has four
 read-modify-write ports, one for each tap, and one drain port.
@@ -530,8 +530,12 @@ Budgets
   port, 376 ps on every ``m_axis_`` port, 330 ps on ``status_``. Each port has
   its own register placed near its pin.
 - SLVT at most 28% of cells; LVT gives the flops and clock buffers.
-- About 50,000 cells at 16 entries; ``ACCUM_ENTRIES`` is set after the first
-  synthesis to come nearest that figure.
+- About 50,000 cells were estimated at 16 entries, and ``ACCUM_ENTRIES`` is
+  set after the first synthesis to come nearest that figure. The first
+  synthesis gave 67,146 cells at 16 entries and 65,208 at 12 (buffers and
+  ties included), so the block has 12 entries. A steady lead then lands
+  disparities from ``L + 1`` to ``L + 9`` whole, and a backward disparity step
+  of up to 8 pixels between neighbouring pixels loses nothing.
 
 Test
 ----

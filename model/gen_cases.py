@@ -363,14 +363,15 @@ def workload():
     phase0 = [0, Fraction(3, 10), Fraction(29, 10), Fraction(1, 10), Fraction(4, 5), Fraction(2, 5)]
     slant = [Fraction(3, 10), Fraction(7, 10), Fraction(9, 10), Fraction(9, 20), Fraction(99, 100), Fraction(3, 5)]
     for view, lead in enumerate(leads):
-        gain = ONE + (8 if view % 2 else 0)
-        vertical = 4096 if view in (1, 4) else 0
+        gain = ONE + (4 if view % 2 else 0)
+        vertical = 2048 if view in (1, 4) else 0
 
-        # Background intervals sit at lead + 2, the nearer ones 8 pixels further
+        # Background intervals sit at lead + 1, the nearer ones 8 pixels further, at the two ends of the
+        # band that 12 entries give; gain and vertical terms add less than a pixel over four lines
         words = []
         for interval in range(vse.INTERVALS):
-            offset = 10 if interval >= 4 else 2
-            words.append(shift_word(16 * (lead + offset), rise=32, gain=gain, vertical=vertical))
+            offset = 9 if interval >= 4 else 1
+            words.append(shift_word(16 * (lead + offset), gain=gain, vertical=vertical))
         setup.set_view_words(view, words)
 
         settings = setup.views[view]

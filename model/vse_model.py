@@ -1,7 +1,7 @@
 from collections import Counter, deque
 from typing import NamedTuple
 
-ACCUM_ENTRIES = 16
+ACCUM_ENTRIES = 12
 VIEWS = 6
 INTERVALS = 8
 PHASES = 16

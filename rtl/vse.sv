@@ -1,6 +1,6 @@
 // View-synthesis engine: six view passes per source line of one eye.
 module vse #(
-  parameter int ACCUM_ENTRIES = 16
+  parameter int ACCUM_ENTRIES = 12
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -1,6 +1,6 @@
 // Read-modify-write datapath of one tap into the accumulator register file.
 module vse_accum_lane #(
-  parameter int ACCUM_ENTRIES = 16
+  parameter int ACCUM_ENTRIES = 12
 ) (
   input  logic [64*ACCUM_ENTRIES-1:0] entries,
   input  logic [ACCUM_ENTRIES-1:0]    select,

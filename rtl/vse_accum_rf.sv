@@ -1,6 +1,6 @@
 // Accumulator register file with four tap lanes and the drain port.
 module vse_accum_rf #(
-  parameter int ACCUM_ENTRIES = 16
+  parameter int ACCUM_ENTRIES = 12
 ) (
   input  logic                       clk,
   input  logic                       reset,

@@ -1,6 +1,6 @@
 // Splat of warped pixels into the window slots of the accumulator register file.
 module vse_splat #(
-  parameter int ACCUM_ENTRIES = 16
+  parameter int ACCUM_ENTRIES = 12
 ) (
   input  logic                       clk,
   input  logic                       reset,

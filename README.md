@@ -2,7 +2,7 @@
 
 `vse` renders six views of a 12-view slanted-lenticular 4K panel from one
 eye's 1080p60 stereo source with per-pixel depth. It warps each source pixel
-by a depth-interpolated homography, splats it into a 16-entry accumulator
+by a depth-interpolated homography, splats it into a 12-entry accumulator
 register file with depth test, normalizes, and resamples onto the view's
 subpixel lattice with separable 4-tap, 16-phase filters. It is one flat ASAP7
 hard macro at 1.0625 GHz (941 ps) with nine SRAM macros; the display
