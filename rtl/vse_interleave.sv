@@ -85,8 +85,14 @@ module vse_interleave (
       .gated_clk   (skid_clock)
     );
 
+    // Only the flag bits are reset, so that tuser and tlast are never unknown after a reset
     always_ff @(posedge skid_clock) begin
-      entry <= beat;
+      if (reset) begin
+        entry[28:26] <= '0;
+      end else begin
+        entry[28:26] <= beat[28:26];
+      end
+      entry[25:0] <= beat[25:0];
     end
 
     assign skid[i] = entry;
@@ -156,6 +162,9 @@ module vse_interleave (
       port_beat <= skid[shown_pointer + POINTER_BITS'(1)];
     end else begin
       port_beat <= skid[shown_pointer];
+    end
+    if (reset) begin
+      port_beat[28:26] <= '0;
     end
   end
 

@@ -1,0 +1,55 @@
+# PROJECT CHECKS
+PYTHON ?= python3
+CHECKS_BUILD := build/checks
+CHECKS_RESULTS := build/flow/results/asap7/vse/base
+CHECKS_CHAINS := build/flow/scan_chains.txt
+CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -python -exit
+
+# The latest database of the flow, unless one is given
+CHECKS_DB ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb $(CHECKS_RESULTS)/3_place.odb \
+  $(CHECKS_RESULTS)/3_3_place_gp.odb) $(CHECKS_RESULTS)/6_final.odb)
+
+.PHONY: check-four-state check-four-state-bad check-scan check-scan-bad check-vt check-vt-bad
+
+# FOUR-STATE RESET
+check-four-state:
+	$(PYTHON) scripts/four_state.py --out $(CHECKS_BUILD)/four_state
+
+# The bad case is a copy of the RTL in which status_bad_line has lost its reset.
+check-four-state-bad:
+	rm -rf $(CHECKS_BUILD)/four_state_bad
+	mkdir -p $(CHECKS_BUILD)/four_state_bad
+	cp -r rtl $(CHECKS_BUILD)/four_state_bad/
+	patch -s -p1 -d $(CHECKS_BUILD)/four_state_bad < tests/faults/lost_reset.patch
+	$(PYTHON) scripts/four_state.py --rtl $(CHECKS_BUILD)/four_state_bad/rtl --out $(CHECKS_BUILD)/four_state_bad \
+	  > $(CHECKS_BUILD)/four_state_bad/check.log 2>&1; test $$? -eq 1
+	grep '^FOUR-STATE ERROR status_bad_line unknown' $(CHECKS_BUILD)/four_state_bad/check.log
+	grep -q '^FOUR-STATE FAIL' $(CHECKS_BUILD)/four_state_bad/check.log
+
+# SCAN SHIFT
+check-scan:
+	$(PYTHON) scripts/scan_shift.py --db $(CHECKS_DB) --chains $(CHECKS_CHAINS) --out $(CHECKS_BUILD)/scan
+
+# The bad case ties the scan input of one flop of chain 3 to its own output, in a copy of the
+# database, and only that chain may fail.
+check-scan-bad:
+	rm -rf $(CHECKS_BUILD)/scan_bad
+	mkdir -p $(CHECKS_BUILD)/scan_bad
+	$(CHECKS_OPENROAD) tests/faults/cut_chain.py $(CHECKS_DB) $(CHECKS_CHAINS) $(CHECKS_BUILD)/scan_bad/vse.odb
+	$(PYTHON) scripts/scan_shift.py --db $(CHECKS_BUILD)/scan_bad/vse.odb --chains $(CHECKS_CHAINS) \
+	  --out $(CHECKS_BUILD)/scan_bad > $(CHECKS_BUILD)/scan_bad/check.log 2>&1; test $$? -eq 1
+	grep '^SCAN ERROR chain 3: .* differ at scan_out\[3\]' $(CHECKS_BUILD)/scan_bad/check.log
+	test $$(grep -c '^SCAN ERROR' $(CHECKS_BUILD)/scan_bad/check.log) -eq 1
+
+# THRESHOLD VOLTAGE SHARE
+check-vt:
+	$(PYTHON) scripts/vt_share.py --db $(CHECKS_DB)
+
+# The bad case is a copy of the database with two of every five LVT and RVT cells made SLVT.
+check-vt-bad:
+	rm -rf $(CHECKS_BUILD)/vt_bad
+	mkdir -p $(CHECKS_BUILD)/vt_bad
+	$(CHECKS_OPENROAD) tests/faults/slvt_swap.py $(CHECKS_DB) $(CHECKS_BUILD)/vt_bad/vse.odb
+	$(PYTHON) scripts/vt_share.py --db $(CHECKS_BUILD)/vt_bad/vse.odb > $(CHECKS_BUILD)/vt_bad/check.log 2>&1; \
+	  test $$? -eq 1
+	grep '^VT FAIL: SLVT share .* is over 28%' $(CHECKS_BUILD)/vt_bad/check.log
