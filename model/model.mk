@@ -6,12 +6,15 @@ PYTHON ?= python3
 cases:
 	cd $(MODEL_ROOT) && $(PYTHON) -m model.gen_cases tests/cases
 
+# Only the generated case folders are compared; tests/cases also holds hand-written inputs.
 check-cases:
 	@scratch=$$(mktemp -d) && \
 	cd $(MODEL_ROOT) && \
 	$(PYTHON) -m model.gen_cases $$scratch && \
-	diff -r -q tests/cases $$scratch; \
-	status=$$?; \
+	status=0 && \
+	for case in $$scratch/*; do \
+	  diff -r -q tests/cases/$$(basename $$case) $$case || status=1; \
+	done; \
 	rm -rf $$scratch; \
 	exit $$status
 

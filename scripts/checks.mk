@@ -20,7 +20,7 @@ check-four-state-bad:
 	rm -rf $(CHECKS_BUILD)/four_state_bad
 	mkdir -p $(CHECKS_BUILD)/four_state_bad
 	cp -r rtl $(CHECKS_BUILD)/four_state_bad/
-	patch -s -p1 -d $(CHECKS_BUILD)/four_state_bad < tests/faults/lost_reset.patch
+	patch -s -p1 -d $(CHECKS_BUILD)/four_state_bad < tests/cases/faults/lost_reset.patch
 	$(PYTHON) scripts/four_state.py --rtl $(CHECKS_BUILD)/four_state_bad/rtl --out $(CHECKS_BUILD)/four_state_bad \
 	  > $(CHECKS_BUILD)/four_state_bad/check.log 2>&1; test $$? -eq 1
 	grep '^FOUR-STATE ERROR status_bad_line unknown' $(CHECKS_BUILD)/four_state_bad/check.log
@@ -35,7 +35,7 @@ check-scan:
 check-scan-bad:
 	rm -rf $(CHECKS_BUILD)/scan_bad
 	mkdir -p $(CHECKS_BUILD)/scan_bad
-	$(CHECKS_OPENROAD) tests/faults/cut_chain.py $(CHECKS_DB) $(CHECKS_CHAINS) $(CHECKS_BUILD)/scan_bad/vse.odb
+	$(CHECKS_OPENROAD) tests/cases/faults/cut_chain.py $(CHECKS_DB) $(CHECKS_CHAINS) $(CHECKS_BUILD)/scan_bad/vse.odb
 	$(PYTHON) scripts/scan_shift.py --db $(CHECKS_BUILD)/scan_bad/vse.odb --chains $(CHECKS_CHAINS) \
 	  --out $(CHECKS_BUILD)/scan_bad > $(CHECKS_BUILD)/scan_bad/check.log 2>&1; test $$? -eq 1
 	grep '^SCAN ERROR chain 3: .* differ at scan_out\[3\]' $(CHECKS_BUILD)/scan_bad/check.log
@@ -49,7 +49,7 @@ check-vt:
 check-vt-bad:
 	rm -rf $(CHECKS_BUILD)/vt_bad
 	mkdir -p $(CHECKS_BUILD)/vt_bad
-	$(CHECKS_OPENROAD) tests/faults/slvt_swap.py $(CHECKS_DB) $(CHECKS_BUILD)/vt_bad/vse.odb
+	$(CHECKS_OPENROAD) tests/cases/faults/slvt_swap.py $(CHECKS_DB) $(CHECKS_BUILD)/vt_bad/vse.odb
 	$(PYTHON) scripts/vt_share.py --db $(CHECKS_BUILD)/vt_bad/vse.odb > $(CHECKS_BUILD)/vt_bad/check.log 2>&1; \
 	  test $$? -eq 1
 	grep '^VT FAIL: SLVT share .* is over 28%' $(CHECKS_BUILD)/vt_bad/check.log

@@ -1,6 +1,6 @@
 # deliberate test bug: two of every five LVT and RVT logic cells become their SLVT twins,
 # well past the SLVT bar. Run inside OpenROAD:
-#   openroad -python -exit tests/faults/slvt_swap.py DATABASE DAMAGED_DATABASE
+#   openroad -python -exit tests/cases/faults/slvt_swap.py DATABASE DAMAGED_DATABASE
 import re
 import sys
 

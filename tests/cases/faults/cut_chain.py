@@ -1,6 +1,6 @@
 # deliberate test bug: the scan input of the middle flop of chain 3 is tied to its own QN,
 # so the chain no longer carries a pattern through. Run inside OpenROAD:
-#   openroad -python -exit tests/faults/cut_chain.py DATABASE CHAIN_RECORD DAMAGED_DATABASE
+#   openroad -python -exit tests/cases/faults/cut_chain.py DATABASE CHAIN_RECORD DAMAGED_DATABASE
 import sys
 
 import odb
