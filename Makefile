@@ -5,14 +5,19 @@ SIGNOFF_CORES ?= 8
 
 include model/model.mk
 include flow/flow.mk
+-include flow/stages.mk
+include scripts/checks.mk
 
-.PHONY: ci lock bench mutants coverage early signoff check-floorplan
+.PHONY: ci front-end bench mutants coverage early signoff own-checks
 
-# CI: front-end checks, the flow through global placement, early sign-off
-ci: lock-bench flow-ci early check-floorplan
+# CI
+# Front-end checks with mutants, the flow through global placement with its constraint, supply,
+# floorplan and scan checks, the early sign-off on the placed database, and the own checks that
+# need no routed layout.
+ci: front-end flow-ci early check-floorplan-bad check-cases model-test check-four-state check-vt check-scan
 
-lock-bench:
-	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci_bench
+front-end:
+	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/front_end
 
 bench:
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/bench
@@ -26,8 +31,10 @@ coverage:
 early: $(PLACED_ODB)
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
 
-check-floorplan: $(PLACED_ODB)
-	python3 scripts/check_floorplan.py $(PLACED_ODB)
+# SIGN-OFF
+# Every stage from the committed files, the sign-off command, then the project's own checks.
+own-checks: check-four-state check-scan check-vt check-floorplan
 
 signoff: final
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks CHECKS_DB=$(FLOW_RESULTS)/6_final.odb

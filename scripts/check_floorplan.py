@@ -12,10 +12,12 @@ except ImportError:
 BUFFER_CHANNEL_UM = 17.0
 MEMORY_CHANNEL_UM = 30.0
 CHANNEL_TOLERANCE_UM = 0.2
-MAX_PLACED_UTILISATION = 0.75
+MAX_PLACED_UTILISATION = 0.75       # taps, repair and the clock tree still come on top
+FLUSH_UM = 2.2                      # a macro this close to an edge leaves no row beside it
 CHAIN_COUNT = 8
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_PIN_LAYER = "M9"
+DEFAULT_CHAINS = "build/flow/scan_chains.txt"
 
 
 class Checker:
@@ -64,14 +66,15 @@ def find_macros(block, master, pattern, count, check):
 
 
 def check_outline(block, settings, check):
-    core = box_microns(block, block.getDieArea())
-    width, height = core[2] - core[0], core[3] - core[1]
+    die = box_microns(block, block.getDieArea())
+    core = box_microns(block, block.getCoreArea())
+    width, height = die[2] - die[0], die[3] - die[1]
     row_height = microns(block, block.getRows()[0].getSite().getHeight())
     check.expect(abs(height - width * 1.25) <= row_height + 1e-6,
                  f"outline {width:.2f} x {height:.2f} um is not 4:5")
     if not settings.get("VSE_UTILIZATION"):
-        target = float(settings.get("VSE_CORE_WIDTH", "224"))
-        check.expect(abs(width - target) < 0.1, f"core width {width:.2f} um, the settings give {target}")
+        target = float(settings.get("VSE_OUTLINE_WIDTH", "224"))
+        check.expect(abs(width - target) < 0.1, f"die width {width:.2f} um, the settings give {target}")
 
     cell_area = macro_area = 0.0
     for inst in block.getInsts():
@@ -81,11 +84,11 @@ def check_outline(block, settings, check):
             macro_area += area
         else:
             cell_area += area
-    utilisation = (cell_area + macro_area) / (width * height)
+    utilisation = (cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1]))
     print(f"utilisation {100 * utilisation:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
     check.expect(utilisation <= MAX_PLACED_UTILISATION,
                  f"utilisation {100 * utilisation:.1f}% is over {100 * MAX_PLACED_UTILISATION:.0f}%")
-    return core
+    return die, core
 
 
 def check_macros(block, core, check):
@@ -94,7 +97,7 @@ def check_macros(block, core, check):
     matrix = find_macros(block, "fakeram7_64x256", r"u_matrix_ram[./]u_macro$", 1, check)
     if len(buffers) != 2 or len(memories) != 6 or len(matrix) != 1:
         return None
-    flush = 2.2
+    flush = FLUSH_UM
 
     def box(inst):
         return box_microns(block, inst.getBBox())
@@ -155,8 +158,8 @@ def pin_box(block, bterm):
     return boxes[0] if boxes else None
 
 
-def check_pins(block, core, gap, check):
-    west, south, east = core[0], core[1], core[2]
+def check_pins(block, die, gap, check):
+    west, south, east = die[0], die[1], die[2]
     misplaced = []
     for bterm in block.getBTerms():
         name = bterm.getName()
@@ -246,8 +249,8 @@ def check_chains(block, path, check):
         previous = chain["in"]
         for name in chain["flops"]:
             inst = block.findInst(name)
-            if inst is None:
-                broken.append(f"{name} missing")
+            if inst is None or inst.findITerm("SI") is None:
+                broken.append(f"{name} is missing or no scan flop")
                 break
             source = driver_through_buffers(inst.findITerm("SI").getNet())
             expected = previous
@@ -277,6 +280,8 @@ def main():
     parser.add_argument("--chains", help="chain order written by the stitching step")
     args = parser.parse_args()
     args.db = args.db or args.database
+    if args.chains is None and args.db and os.path.exists(DEFAULT_CHAINS):
+        args.chains = DEFAULT_CHAINS
 
     database = odb.dbDatabase.create()
     if args.db:
@@ -289,10 +294,10 @@ def main():
     settings = read_settings(args.config)
     check = Checker()
 
-    core = check_outline(block, settings, check)
+    die, core = check_outline(block, settings, check)
     gap = check_macros(block, core, check)
     check_keepouts(block, settings, check)
-    check_pins(block, core, gap, check)
+    check_pins(block, die, gap, check)
     check_layers(block, settings, check)
     if args.chains:
         check_chains(block, args.chains, check)

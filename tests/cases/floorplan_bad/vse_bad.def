@@ -3,18 +3,19 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN vse ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 224046 280260 ) ;
-ROW ROW_0 asap7sc7p5t 0 0 FS DO 4149 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 224046 279990 ) ;
+ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 4109 BY 1 STEP 54 0 ;
+ROW ROW_1028 asap7sc7p5t 1080 278640 N DO 4109 BY 1 STEP 54 0 ;
 COMPONENTS 9 ;
-- u_line_buffer.u_half0/u_macro fakeram7_2048x39 + FIXED ( 0 112320 ) FN ;
-- u_line_buffer.u_half1/u_macro fakeram7_2048x39 + FIXED ( 30024 112320 ) N ;
-- u_matrix_ram/u_macro fakeram7_64x256 + FIXED ( 68904 246780 ) W ;
-- u_vfilter/g_line_mem\[0\].u_ram/u_macro fakeram7_256x256 + FIXED ( 127494 194400 ) FN ;
-- u_vfilter/g_line_mem\[1\].u_ram/u_macro fakeram7_256x256 + FIXED ( 127494 110160 ) FN ;
-- u_vfilter/g_line_mem\[2\].u_ram/u_macro fakeram7_256x256 + FIXED ( 127494 0 ) FN ;
-- u_vfilter/g_line_mem\[3\].u_ram/u_macro fakeram7_256x256 + FIXED ( 190782 194400 ) N ;
-- u_vfilter/g_line_mem\[4\].u_ram/u_macro fakeram7_256x256 + FIXED ( 190782 110160 ) N ;
-- u_vfilter/g_line_mem\[5\].u_ram/u_macro fakeram7_256x256 + FIXED ( 190782 0 ) N ;
+- u_line_buffer.u_half0/u_macro fakeram7_2048x39 + FIXED ( 1080 110160 ) FN ;
+- u_line_buffer.u_half1/u_macro fakeram7_2048x39 + FIXED ( 30024 110160 ) N ;
+- u_matrix_ram/u_macro fakeram7_64x256 + FIXED ( 69336 245430 ) W ;
+- u_vfilter/g_line_mem\[0\].u_ram/u_macro fakeram7_256x256 + FIXED ( 126414 194400 ) FN ;
+- u_vfilter/g_line_mem\[1\].u_ram/u_macro fakeram7_256x256 + FIXED ( 126414 110160 ) FN ;
+- u_vfilter/g_line_mem\[2\].u_ram/u_macro fakeram7_256x256 + FIXED ( 126414 2160 ) FN ;
+- u_vfilter/g_line_mem\[3\].u_ram/u_macro fakeram7_256x256 + FIXED ( 189702 194400 ) N ;
+- u_vfilter/g_line_mem\[4\].u_ram/u_macro fakeram7_256x256 + FIXED ( 189702 110160 ) N ;
+- u_vfilter/g_line_mem\[5\].u_ram/u_macro fakeram7_256x256 + FIXED ( 189702 2160 ) N ;
 END COMPONENTS
 PINS 3 ;
 - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
@@ -22,7 +23,7 @@ PINS 3 ;
 - s_axis_tvalid + NET s_axis_tvalid + DIRECTION INPUT + USE SIGNAL
   + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 223950 29244 ) N ;
 - m_axis_tvalid + NET m_axis_tvalid + DIRECTION OUTPUT + USE SIGNAL
-  + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 223950 89628 ) N ;
+  + PORT + LAYER M4 ( -96 -12 ) ( 96 12 ) + FIXED ( 223950 98628 ) N ;
 END PINS
 NETS 3 ;
 - clk_core ( PIN clk_core ) + USE SIGNAL ;

@@ -1,0 +1,72 @@
+export VSE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+VSE_ROOT := $(abspath $(VSE_FLOW)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = vse
+export DESIGN_NICKNAME = vse
+
+# SOURCES
+# The file list comes from design.json when it exists, so that packages keep their order.
+VSE_DESIGN_JSON := $(VSE_ROOT)/design.json
+ifneq ($(wildcard $(VSE_DESIGN_JSON)),)
+VSE_RTL ?= $(addprefix $(VSE_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(VSE_DESIGN_JSON)))
+else
+VSE_RTL ?= $(sort $(wildcard $(VSE_ROOT)/rtl/*.sv))
+endif
+export VERILOG_FILES = $(VSE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(VSE_FLOW)/vse_func.sdc
+export VSE_SDC = $(VSE_FLOW)/vse_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# MACROS
+VSE_MACROS = fakeram7_64x256 fakeram7_2048x39 fakeram7_256x256
+export ADDITIONAL_LEFS = $(foreach macro,$(VSE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(VSE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SYNTH_BLACKBOXES = $(VSE_MACROS)
+
+# CORNERS
+# The fakeram views are typical only, so the same Liberty serves both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# SYNTHESIS
+# The stock adder map and the coarse ABC pass give slow arithmetic at this clock.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(VSE_FLOW)/synth_keep.tcl
+
+# FLOORPLAN
+# The outline comes from VSE_OUTLINE_WIDTH until the netlist is frozen, then from VSE_UTILIZATION.
+export VSE_OUTLINE_WIDTH ?= 224
+export VSE_UTILIZATION ?=
+export VSE_REGISTER_FILE_DENSITY ?= 0.40
+export PRE_FLOORPLAN_TCL = $(VSE_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(VSE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(VSE_FLOW)/scan_swap.tcl
+# Rows are cut within the halo, which keeps cells off the macro edges and pins.
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(VSE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(VSE_FLOW)/supply_pins.tcl
+export PRE_FINAL_REPORT_TCL = $(VSE_FLOW)/layer_rc.tcl
+
+# PLACEMENT
+export VSE_SCAN_CHAINS = $(WORK_HOME)/scan_chains.txt
+export POST_GLOBAL_PLACE_TCL = $(VSE_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(VSE_FLOW)/place_repair.tcl
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# BACK END
+-include $(VSE_FLOW)/backend.mk

@@ -1,0 +1,115 @@
+# FLOW SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/flow
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/vse/base
+FLOW_THREADS := 8
+
+# The platform overwrites DONT_USE_CELLS from the design configuration, so the list goes on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(if $(VSE_RTL),VSE_RTL='$(abspath $(VSE_RTL))')
+
+# CONTENT STAMPS
+# The checkout is laid anew for every run, so stages are keyed by the hash of their inputs, never by dates.
+flow_hash = $(firstword $(shell cat $(sort $(1)) /dev/null | sha256sum))
+text_hash = $(firstword $(shell printf '%s' '$(1)' | sha256sum))
+
+FLOW_TOOLS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null) $(FLOW_HOME)
+FLOW_SOURCES := $(or $(VSE_RTL),$(wildcard rtl/*.sv rtl/*.svh rtl/*.v)) $(wildcard design.json)
+FLOW_COMMON := flow/config.mk
+
+SYNTH_HASH := $(call text_hash,$(FLOW_TOOLS) $(FLOW_DONT_USE) $(call flow_hash,$(FLOW_SOURCES) $(FLOW_COMMON) flow/vse_func.sdc flow/synth_keep.tcl))
+FLOORPLAN_HASH := $(call text_hash,$(SYNTH_HASH) $(call flow_hash,flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/supply_pins.tcl))
+GLOBAL_PLACE_HASH := $(call text_hash,$(FLOORPLAN_HASH) $(call flow_hash,flow/scan_stitch.tcl))
+PLACE_HASH := $(call text_hash,$(GLOBAL_PLACE_HASH) $(call flow_hash,flow/place_repair.tcl flow/region_members.tcl))
+
+SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
+FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
+GLOBAL_PLACE_STAMP := $(FLOW_STAMPS)/global_place.$(GLOBAL_PLACE_HASH)
+PLACE_STAMP := $(FLOW_STAMPS)/place.$(PLACE_HASH)
+
+# STAGES
+.PHONY: synth floorplan global-place place cts route final flow-ci flow-report check-floorplan check-floorplan-bad
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+global-place: $(GLOBAL_PLACE_STAMP)
+place: $(PLACE_STAMP)
+
+$(SYNTH_STAMP):
+	rm -f $(FLOW_STAMPS)/*
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -f $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.*
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+# Pins are placed by the floorplan script, so the stock pin placer is replaced by a copy.
+$(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.*
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io
+	cp $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+	touch $@
+
+$(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
+	rm -f $(FLOW_STAMPS)/place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+cts route final:
+	@echo "flow: the $@ stage is not written yet" >&2
+	@false
+
+# REPORTS
+flow-report: place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report.tcl) VSE_REPORT=$(abspath $(FLOW_BUILD)/place_report.txt)
+
+# CI
+# Synthesis through global placement, stopping on an unconstrained endpoint, an unmatched constraint,
+# an illegal macro or an unconnected supply. The floorplan and scan check then reads the legalised copy.
+# PLACED_ODB is that legalised copy, for the early sign-off run.
+FLOW_CI_DB := $(abspath $(FLOW_RESULTS)/3_3_place_gp.odb)
+PLACED_ODB := $(FLOW_BUILD)/ci_legalised.odb
+
+$(PLACED_ODB): $(GLOBAL_PLACE_STAMP)
+	rm -f $@ $@.tmp
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_func \
+	  VSE_DB=$(FLOW_CI_DB) VSE_CHECK_SDC=$(abspath flow/vse_func.sdc) VSE_CHECK_LAYOUT=$(abspath $@.tmp)
+	mv $@.tmp $@
+
+flow-ci: $(PLACED_ODB)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_shift \
+	  VSE_DB=$(FLOW_CI_DB) VSE_CHECK_SDC=$(abspath flow/vse_shift.sdc)
+	$(CHECK_FLOORPLAN) --db $(PLACED_ODB) --chains $(FLOW_BUILD)/scan_chains.txt
+
+# FLOORPLAN CHECK
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --config flow/config.mk
+FLOW_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef fakeram7_64x256.lef fakeram7_2048x39.lef fakeram7_256x256.lef)
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN) --db $(FLOW_RESULTS)/3_place.odb --chains $(FLOW_BUILD)/scan_chains.txt
+
+# The bad case narrows the line-buffer channel and puts a source pin on the east edge, and the
+# check must fail on exactly those.
+check-floorplan-bad:
+	mkdir -p $(FLOW_BUILD)
+	$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad/vse_bad.def $(addprefix --lef ,$(FLOW_LEFS)) \
+	  > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; test $$? -eq 1
+	grep '^FAIL' $(FLOW_BUILD)/check_floorplan_bad.log
+	grep -q 'line-buffer channel 8.61 um' $(FLOW_BUILD)/check_floorplan_bad.log
+	grep -q '1 pins off their edge' $(FLOW_BUILD)/check_floorplan_bad.log
+	test $$(grep -c '^FAIL' $(FLOW_BUILD)/check_floorplan_bad.log) -eq 2
