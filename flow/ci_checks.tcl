@@ -1,5 +1,3 @@
-# VSE_DB names the globally placed database and VSE_CHECK_SDC the constraints to read. With
-# VSE_CHECK_LAYOUT set, the macros and supplies are checked too, and the legalised copy is written there.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VSE_DB)
@@ -29,9 +27,15 @@ foreach query $unmatched {
   lappend failures "constraint matches nothing: $query"
 }
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode
+# the gated registers look unclocked. VSE_CHECK_ENDPOINTS is left empty for that mode.
 estimate_parasitics -placement
+set endpoint_checks {-loops}
+if {[info exists ::env(VSE_CHECK_ENDPOINTS)] && $::env(VSE_CHECK_ENDPOINTS) ne ""} {
+  lappend endpoint_checks -unconstrained_endpoints -no_clock
+}
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -loops
+check_setup -verbose {*}$endpoint_checks
 set setup_report [sta::redirect_string_end]
 
 # check_setup also lists endpoints that only an asynchronous input reaches. Those are bounded by
@@ -53,6 +57,7 @@ foreach line [split $setup_report "\n"] {
   lappend failures "$section: $name"
 }
 
+# The layout checks run when VSE_CHECK_LAYOUT names the place for the legalised copy.
 if {[info exists ::env(VSE_CHECK_LAYOUT)] && $::env(VSE_CHECK_LAYOUT) ne ""} {
   # MACROS
   set core [$block getCoreArea]

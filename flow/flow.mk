@@ -6,8 +6,8 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/vse/base
 FLOW_THREADS := 8
 
 # The platform overwrites DONT_USE_CELLS from the design configuration, so the list goes on the command line.
-# DFFHQx4 has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin. Buffers and inverters stay out of SLVT, which keeps SLVT within its share.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -87,12 +87,12 @@ PLACED_ODB := $(FLOW_BUILD)/ci_legalised.odb
 $(PLACED_ODB): $(GLOBAL_PLACE_STAMP)
 	rm -f $@ $@.tmp
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_func \
-	  VSE_DB=$(FLOW_CI_DB) VSE_CHECK_SDC=$(abspath flow/vse_func.sdc) VSE_CHECK_LAYOUT=$(abspath $@.tmp)
+	  VSE_DB=$(FLOW_CI_DB) VSE_CHECK_SDC=$(abspath flow/vse_func.sdc) VSE_CHECK_ENDPOINTS=1 VSE_CHECK_LAYOUT=$(abspath $@.tmp)
 	mv $@.tmp $@
 
 flow-ci: $(PLACED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_shift \
-	  VSE_DB=$(FLOW_CI_DB) VSE_CHECK_SDC=$(abspath flow/vse_shift.sdc)
+	  VSE_DB=$(FLOW_CI_DB) VSE_CHECK_SDC=$(abspath flow/vse_shift.sdc) VSE_CHECK_ENDPOINTS=
 	$(CHECK_FLOORPLAN) --db $(PLACED_ODB) --chains $(FLOW_BUILD)/scan_chains.txt
 
 # FLOORPLAN CHECK

@@ -1,4 +1,3 @@
-# Placement figures for the run records: cells, area, slack at each corner, and the register-file loop.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement

@@ -1,7 +1,3 @@
-# Eight chains are stitched by location after global placement. The scan flops are split by x into
-# eight stripes of equal count, one chain each. A chain climbs the west half of its stripe and comes
-# back down the east half, row band by row band, so that both ends lie near its pins on the south edge.
-# SDFH has only QN, so every stage inverts.
 # ORFS sources this file inside a procedure, so what the procedures below share is global.
 global block band_height buffer_master
 set block [ord::get_db_block]
@@ -67,6 +63,9 @@ if {$total < $chain_count} {
 }
 
 # STITCH
+# The scan flops are split by x into eight stripes of equal count, one chain each. A chain climbs the
+# west half of its stripe and comes back down the east half, so that both ends lie near its pins on
+# the south edge. SDFH has only QN, so every stage inverts.
 set chain_file [open $::env(VSE_SCAN_CHAINS) w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]

@@ -1,9 +1,10 @@
-# The stock scan_replace fails on ASAP7, so every DFFHQN is swapped for the SDFH of the same drive
-# here, pin by pin. The two flops of the reset synchroniser stay plain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# SCAN FLOPS
+# The stock scan_replace fails on ASAP7, so every DFFHQN is swapped for the SDFH of the same drive
+# pin by pin. The two flops of the reset synchroniser stay plain.
 set swapped 0
 set kept {}
 set counts [dict create]
