@@ -32,3 +32,21 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the eight chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the asynchronous reset pin goes only into the two-stage synchroniser of u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in scan shift scan_mode holds the synchronised reset inactive"
+
+[[fault]]
+name = "status_flag_lost_reset"
+patch = "tests/cases/faults/lost_reset.patch"
+command = "make check-four-state"
+says = "FOUR-STATE ERROR status_bad_line unknown"
