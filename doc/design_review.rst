@@ -127,9 +127,9 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - A fixed lead bounds the disparity range of a pass to about 13 pixels at
        16 entries, so a smooth slope from 0 to 40 pixels lost 60% of the line.
      - high
-     - The lead follows the disparity by one position a pixel: an up-step
-       costs one drain-only cycle, a down-step skips a drain. A steady lead
-       keeps one pixel a cycle.
+     - The lead follows the disparity: an up-step drains as many positions
+       as the far tap needs, one cycle each, and a down-step skips a drain.
+       A steady lead keeps one pixel a cycle.
      - ``window`` (slope of 0 to 40 pixels, down-step)
    * - R2-2
      - Position ``D + N`` shares its entry with the position drained in the

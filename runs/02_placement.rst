@@ -43,7 +43,8 @@ The lane's replace-or-accumulate decision fans out to every bit of its
 middle of the loop. At 12 entries the fan-out is smaller and the loop gains
 38 ps. The loop closes in one cycle with no timing exception in both runs.
 
-Placed setup is met at SS, within the issue's bound of -47 ps with margin.
+Placed setup is met at SS, well inside the placement target of -47 ps (5% of
+the period).
 The fast-corner hold misses are on short paths that the clock-tree stage
 repairs; they were not repaired at placement. The SLVT share of 27.8% is
 close to its 28% limit, so later runs keep buffers and inverters out of
