@@ -42,9 +42,10 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_CANONICALIZE_TCL = $(VSE_FLOW)/synth_keep.tcl
 
 # FLOORPLAN
-# The outline comes from VSE_OUTLINE_WIDTH until the netlist is frozen, then from VSE_UTILIZATION.
+# The RTL is frozen, so the outline comes from 52% utilization of the synthesised netlist, macros
+# included, at 4:5, taller than wide. VSE_OUTLINE_WIDTH served before the freeze.
 export VSE_OUTLINE_WIDTH ?= 224
-export VSE_UTILIZATION ?=
+export VSE_UTILIZATION ?= 52
 export VSE_REGISTER_FILE_DENSITY ?= 0.40
 export PRE_FLOORPLAN_TCL = $(VSE_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(VSE_FLOW)/floorplan.tcl

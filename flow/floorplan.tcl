@@ -59,32 +59,24 @@ proc master_size {inst} {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
-# The fakeram pins are three M4 tracks apart. A macro is moved by whole rows (or, turned, by whole
-# sites) to the nearest place inside the core where its pins land on M4 tracks (or, turned, on M5).
+# The fakeram pins are three M4 tracks apart. A macro is moved by whole rows to the nearest place
+# inside the core where its pins land on M4 tracks.
 proc place {inst x y orientation} {
   $inst setOrient $orientation
-  set turned [expr {$orientation in {R90 R270 MXR90 MYR90}}]
   set core [$::block getCoreArea]
   foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
-    if {$turned} {
-      set trial_x [expr {$x + $step * $::site_width}]
-      set trial_y $y
-    } else {
-      set trial_x $x
-      set trial_y [expr {$y + $step * $::row_height}]
-    }
-    $inst setLocation [expr {round($trial_x * $::dbu)}] [expr {round($trial_y * $::dbu)}]
+    set trial_y [expr {$y + $step * $::row_height}]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($trial_y * $::dbu)}]
     set box [$inst getBBox]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} continue
+    if {[$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} continue
     set pin [[$inst findITerm "rd_out\[0\]"] getBBox]
-    if {$turned && [off_track M5 [expr {([$pin xMin] + [$pin xMax]) / 2}] x] == 0} break
-    if {!$turned && [off_track M4 [expr {([$pin yMin] + [$pin yMax]) / 2}] y] == 0} break
+    if {[off_track M4 [expr {([$pin yMin] + [$pin yMax]) / 2}] y] == 0} break
   }
   if {$step == 8} {
     error "FLOORPLAN: no on-track place for [$inst getName]"
   }
   $inst setPlacementStatus FIRM
-  puts [format "FLOORPLAN: %-40s %-18s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $trial_x $trial_y $orientation]
+  puts [format "FLOORPLAN: %-40s %-18s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $trial_y $orientation]
 }
 
 # MACROS BY QUERY
@@ -92,7 +84,8 @@ set line_buffers [macros_by_index fakeram7_2048x39 {u_half(\d+)[./]u_macro$} 2]
 set line_memories [macros_by_index fakeram7_256x256 {g_line_mem\\?\[(\d+)\\?\][./]u_ram[./]u_macro$} 6]
 set matrix_memory [lindex [macros_by_index fakeram7_64x256 {u_matrix_ram[./]u_macro$} 1] 0]
 
-# The fakeram pins all sit on the left edge (x = 0) of the LEF, so R0 faces them west, MY east and R90 down.
+# The fakeram pins all sit on the left edge (x = 0) of the LEF, so R0 faces them west and MY east. A
+# turned macro would face them up or down, but its M4 pins then have no router access.
 lassign [master_size [lindex $line_buffers 0]] buffer_width buffer_height
 lassign [master_size [lindex $line_memories 0]] memory_width memory_height
 lassign [master_size $matrix_memory] matrix_width matrix_height
@@ -125,11 +118,11 @@ set gap_top [microns [[[lindex $line_memories 1] getBBox] yMin]]
 set east_band_start [expr {$inner_x - $halo_x}]
 
 # MIDDLE BAND
-# The matrix memory is turned so that its pins face down to the warp, and reaches the top edge.
-set middle_center [expr {($west_band_end + $east_band_start) / 2.0}]
-set matrix_x [grid_x [expr {$middle_center - $matrix_height / 2.0}]]
-set matrix_y [grid_y [expr {$core_top - $matrix_width}]]
-place $matrix_memory $matrix_x $matrix_y R90
+# The matrix memory reaches the top edge at the west side of the band, with its pins facing east into
+# the band, where the warp takes its words.
+set matrix_x [grid_x [expr {$west_band_end + $halo_x + $site_width - 1e-6}]]
+set matrix_y [grid_y [expr {$core_top - $matrix_height}]]
+place $matrix_memory $matrix_x $matrix_y MY
 
 puts [format "FLOORPLAN: bands west %.2f to %.2f, middle %.2f to %.2f, east %.2f to %.2f um" \
   $core_left $west_band_end $west_band_end $east_band_start $east_band_start $core_right]

@@ -36,7 +36,7 @@ GLOBAL_PLACE_STAMP := $(FLOW_STAMPS)/global_place.$(GLOBAL_PLACE_HASH)
 PLACE_STAMP := $(FLOW_STAMPS)/place.$(PLACE_HASH)
 
 # STAGES
-.PHONY: synth floorplan global-place place cts route final flow-ci flow-report check-floorplan check-floorplan-bad
+.PHONY: synth floorplan global-place place flow-ci flow-report check-floorplan check-floorplan-bad
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -69,9 +69,12 @@ $(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# Stand-ins until the back-end stages are written in flow/stages.mk.
+ifeq ($(wildcard flow/stages.mk),)
 cts route final:
 	@echo "flow: the $@ stage is not written yet" >&2
 	@false
+endif
 
 # REPORTS
 flow-report: place

@@ -22,25 +22,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRIDS
+# MACRO GRID
 # The fakeram supply pins are M4 straps across the whole macro. The core grid stops at the macros,
-# so each upright macro gets M5 stripes of its own, which the core M6 stripes cross. The turned
-# matrix memory has upright straps, which M6 reaches directly.
+# so each macro gets M5 stripes of its own, which the core M6 stripes cross.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macro_masters [[$inst getMaster] getName]
   }
 }
-set macro_masters [lsort -unique $macro_masters]
-set macro_halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-
-define_pdn_grid -name macros -macro -cells $macro_masters -orient {R0 R180 MX MY} -halo $macro_halo \
-  -voltage_domains CORE
+define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-
-define_pdn_grid -name turned_macros -macro -cells $macro_masters -orient {R90 R270 MXR90 MYR90} -halo $macro_halo \
-  -voltage_domains CORE
-add_pdn_connect -grid turned_macros -layers {M4 M6}

@@ -12,6 +12,8 @@ except ImportError:
 BUFFER_CHANNEL_UM = 17.0
 MEMORY_CHANNEL_UM = 30.0
 CHANNEL_TOLERANCE_UM = 0.2
+# Set at RTL freeze by 52% utilization of the synthesised netlist, macros included
+FROZEN_DIE = (230.364, 287.820)
 MAX_PLACED_UTILISATION = 0.75       # taps, repair and the clock tree still come on top
 FLUSH_UM = 2.2                      # a macro this close to an edge leaves no row beside it
 CHAIN_COUNT = 8
@@ -75,6 +77,9 @@ def check_outline(block, settings, check):
     if not settings.get("VSE_UTILIZATION"):
         target = float(settings.get("VSE_OUTLINE_WIDTH", "224"))
         check.expect(abs(width - target) < 0.1, f"die width {width:.2f} um, the settings give {target}")
+    else:
+        check.expect(abs(width - FROZEN_DIE[0]) < 0.01 and abs(height - FROZEN_DIE[1]) < 0.01,
+                     f"die {width:.3f} x {height:.3f} um is not the frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
 
     cell_area = macro_area = 0.0
     for inst in block.getInsts():
@@ -123,7 +128,8 @@ def check_macros(block, core, check):
             channel = box(inst)[0] - box(memories[index - 3])[2]
             check.expect(abs(channel - MEMORY_CHANNEL_UM) <= CHANNEL_TOLERANCE_UM,
                          f"line-memory channel {channel:.2f} um, not {MEMORY_CHANNEL_UM}")
-    check.expect(orient(matrix[0]) == "R90", "the matrix memory must face down (R90)")
+    check.expect(orient(matrix[0]) == "MY" and box(matrix[0])[0] - box(buffers[1])[2] < 10.0,
+                 "the matrix memory must sit beside the line buffers and face east (MY)")
     check.expect(core[3] - box(matrix[0])[3] < flush, "the matrix memory must reach the top edge")
     outer = sorted((box(inst) for inst in memories[3:]), key=lambda b: b[1])
     gaps = [(outer[i][3], outer[i + 1][1]) for i in range(2) if outer[i + 1][1] - outer[i][3] > 10.0]
