@@ -17,7 +17,7 @@ include scripts/checks.mk
 ci: front-end flow-ci early check-floorplan-bad check-cases model-test check-four-state check-vt check-scan
 
 front-end:
-	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/front_end
+	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/front_end
 
 bench:
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/bench
@@ -28,13 +28,17 @@ mutants:
 coverage:
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
-early: $(PLACED_ODB)
+early: $(PLACED_ODB) macro-liberty
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
 
 # SIGN-OFF
-# Every stage from the committed files, the sign-off command, then the project's own checks.
-own-checks: check-four-state check-scan check-vt check-floorplan
+# Every stage from the committed files, the sign-off command, then the project's own checks. Each runs
+# even when another fails, and the target fails if any did.
+own-checks: check-four-state check-scan check-vt check-floorplan-final check-clock check-register-file \
+  check-power-sources
 
 signoff: final
-	signoff run signoff/vse.toml -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks CHECKS_DB=$(FLOW_RESULTS)/6_final.odb
+	status=0; \
+	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --out build/signoff/vse || status=1; \
+	$(MAKE) -k own-checks CHECKS_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status

@@ -17,6 +17,7 @@ from model.vse_model import VseModel, view_register
 
 ENTRIES = vse.ACCUM_ENTRIES
 ONE = 1 << 14                      # 1.0 in Q2.14
+RESET_SWEEP = 90                   # a 24-pixel line's first pass leaves 86 cycles after the line's last beat
 
 # RECORD KINDS
 
@@ -449,6 +450,13 @@ def reset():
     stimulus.line(scene_line(36, 0, rng, [(20, 30, 250)]), frame_start=True)
     stimulus.reset(length=3, wait=100)
 
+    # Reset at every cycle from the line's last beat until its first pass has left
+    setup = scene_setup(24)
+    for wait in range(RESET_SWEEP):
+        stimulus.packet(setup.register_writes() + sweep_matrix_writes(setup, (1, 5)))
+        stimulus.line(scene_line(24, 0, rng, [(9, 15, 180)]), frame_start=True)
+        stimulus.reset(length=3, wait=wait)
+
     # Clean frame after full configuration
     setup = scene_setup(24, scale=2)
     setup.hcoef = SHARP_TABLE
@@ -457,10 +465,22 @@ def reset():
         stimulus.line(scene_line(24, line, rng, [(2, 9, 220), (15, 20, 150)]), frame_start=line == 0)
 
     def check(model, expected):
-        require(sum(1 for record in expected if record[0] == BOUNDARY) == 2, "reset needs two boundaries")
-        require(len(output_beats(expected)) == 6 * (24 * 2 + 36 * 3 + 24 * 2), "reset renders seven lines")
+        require(sum(1 for record in expected if record[0] == BOUNDARY) == 2 + RESET_SWEEP,
+                "reset needs a boundary for every reset")
+        require(len(output_beats(expected)) == 6 * (24 * 2 + 36 * 3 + 24 * RESET_SWEEP + 24 * 2),
+                "reset renders every line")
 
     return stimulus, check
+
+
+def sweep_matrix_writes(setup, intervals):
+    """The words of the given depth intervals in every view, since the model forgets them at a reset."""
+    writes = []
+    for view in range(vse.VIEWS):
+        for interval in intervals:
+            address = vse.INTERVALS * view + interval
+            writes.extend(matrix_word_writes(address, setup.words[address]))
+    return writes
 
 
 def backpressure():
@@ -948,7 +968,7 @@ def random_traffic():
 
 CASES = {
     "workload": (workload, "four 1920-pixel lines, leads up to 127, steps of 8 pixels in the band, no step or drop"),
-    "reset": (reset, "resets with a line half received and with the output busy, each followed by a clean frame"),
+    "reset": (reset, "resets mid-line, with the output busy and at every cycle of a pass, then a clean frame"),
     "backpressure": (backpressure, "three 60-pixel lines with steps and holes for the output stall patterns"),
     "config_midframe": (config_midframe, "configuration between the lines of a frame, a status clear, a lead change"),
     "bad_lines": (bad_lines, "short lines of 1, 10 and W - 1 beats and long lines of W + 3 and W + 40 beats"),

@@ -471,6 +471,8 @@ module vse_tb;
   bit packet_start = 1'b1;
   bit packet_config = 1'b0;
   int clears_accepted = 0;                   // STATUS_CLEAR writes taken since the last reset
+  bit line_received = 1'b0;                  // a pixel packet has ended since the last reset
+  bit early_valid_reported = 1'b0;
 
   // Throughput
   longint active_cycles = 0;
@@ -595,6 +597,8 @@ module vse_tb;
       flags_previous = '0;
       packet_start = 1'b1;
       clears_accepted = 0;
+      line_received = 1'b0;
+      early_valid_reported = 1'b0;
     end
     if (reset_quiet) begin
       string edge_name;
@@ -626,6 +630,13 @@ module vse_tb;
       beat_waiting = m_axis_tvalid && !m_axis_tready;
       waiting_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
 
+      // Nothing is rendered after a reset before a whole line has arrived
+      if (m_axis_tvalid && !line_received && !early_valid_reported) begin
+        early_valid_reported = 1'b1;
+        report_error($sformatf("reset %0d: m_axis_tvalid high before any line was received after it",
+                               reset_count));
+      end
+
       if (output_taken)
         receive_beat();
 
@@ -635,6 +646,8 @@ module vse_tb;
           packet_config = s_axis_tuser[0];
         if (packet_config && s_axis_tdata[39:32] == 8'h04)
           clears_accepted++;
+        if (!packet_config && s_axis_tlast)
+          line_received = 1'b1;
         packet_start = s_axis_tlast;
       end
 
