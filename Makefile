@@ -11,10 +11,11 @@ include scripts/checks.mk
 .PHONY: ci front-end bench mutants coverage early signoff own-checks
 
 # CI
-# Front-end checks with mutants, the flow through global placement with its constraint, supply,
+# Front-end checks with mutants and coverage, the flow through global placement with its constraint, supply,
 # floorplan and scan checks, the early sign-off on the placed database, and the own checks that
-# need no routed layout.
-ci: front-end flow-ci early check-floorplan-bad check-cases model-test check-four-state check-vt check-scan
+# need no routed layout, each also on its bad input.
+ci: front-end flow-ci early check-floorplan-bad check-cases model-test check-four-state check-four-state-bad \
+  check-vt check-vt-bad check-scan check-scan-bad
 
 front-end:
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/front_end

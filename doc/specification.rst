@@ -460,8 +460,11 @@ from 52% utilization of the synthesised netlist, macros included::
     width     = sqrt(0.8 x core area),  height = 1.25 x width
 
 The nine macros take 25,088 um2 (one 33.25 x 46.8, two 20.33 x 166.6, six
-33.25 x 84.0). With about 6,000 um2 of cells the core is near 219 x 273 um.
-Before the freeze the flow uses about 224 x 280 um.
+33.25 x 84.0). The frozen netlist has 65,111 cells of 8,822 um2, so the core
+is 228.204 x 285.660 um, and with a margin of four rows (1.08 um) on every
+side for the outer rails' vias the die is 230.364 x 287.820 um (66,303 um2).
+The outline script computes it from these figures, and the floorplan check
+holds the die to it. Before the freeze the flow used a 224 um wide outline.
 
 The floorplan follows the data flow from west to east in three bands. The west
 and east bands are measured from their own edges, and the middle band takes
@@ -508,6 +511,27 @@ is built. Targets: insertion delay at most 350 ps and skew at most 80 ps over
 flops and macro clock pins together, and every register on a port path within
 25 ps of the mean arrival.
 
+The tree is built as follows.
+
+- Three BUFx16f buffers make the trunk, about 128 um apart on the line from the
+  pin to the root, with double spacing.
+- Every clock gate is copied until no copy drives more than 32 flops or spans
+  more than 40 um, and the copies drive their flops directly. The tree is
+  built for the root net alone, with the gates and the ungated flops as sinks.
+- Each macro clock pin gets its own buffer, fed from the net one level above
+  the nearest ungated leaf buffer, so the macros are clocked about 20 ps ahead
+  of the flops. Every fakeram input needs 50 ps of hold, and the read paths
+  gain the same time.
+- Leaf nets that arrive early get a delay buffer, up to the 90th percentile of
+  the arrivals. A leaf net of port registers that arrives late has its driver
+  moved up one level. The registers that launch into clock-gate enables (the
+  output stall and the synchronised reset above all) get no delay buffer,
+  because a gate checks its enable at its own clock pin, one gate delay ahead
+  of its flops.
+- The trunk, tree, gate copies and delay buffers are SLVT. With LVT clock cells
+  the first tree on the frozen netlist had a mean insertion of 407 ps at SS,
+  and SLVT brings it near 330 ps for about 1,700 cells.
+
 Power
 -----
 
@@ -529,7 +553,8 @@ Budgets
 - Port budgets count from the mean clock arrival: 423 ps on every ``s_axis_``
   port, 376 ps on every ``m_axis_`` port, 330 ps on ``status_``. Each port has
   its own register placed near its pin.
-- SLVT at most 28% of cells; LVT gives the flops and clock buffers.
+- SLVT at most 28% of cells. LVT gives the flops, and the clock cells are
+  SLVT (see Clock).
 - About 50,000 cells were estimated at 16 entries, and ``ACCUM_ENTRIES`` is
   set after the first synthesis to come nearest that figure. The first
   synthesis gave 67,146 cells at 16 entries and 65,208 at 12 (buffers and

@@ -60,11 +60,14 @@ proc master_size {inst} {
 }
 
 # The fakeram pins are three M4 tracks apart. A macro is moved by whole rows to the nearest place
-# inside the core where its pins land on M4 tracks.
-proc place {inst x y orientation} {
+# inside the core where its pins land on M4 tracks, which eight rows always reach. A macro with another
+# above or below it moves only away from that one.
+set ::steps_down {0 -1 -2 -3 -4 -5 -6 -7 -8}
+set ::steps_up {0 1 2 3 4 5 6 7 8}
+proc place {inst x y orientation steps} {
   $inst setOrient $orientation
   set core [$::block getCoreArea]
-  foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+  foreach step $steps {
     set trial_y [expr {$y + $step * $::row_height}]
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($trial_y * $::dbu)}]
     set box [$inst getBBox]
@@ -72,7 +75,7 @@ proc place {inst x y orientation} {
     set pin [[$inst findITerm "rd_out\[0\]"] getBBox]
     if {[off_track M4 [expr {([$pin yMin] + [$pin yMax]) / 2}] y] == 0} break
   }
-  if {$step == 8} {
+  if {abs($step) == 8} {
     error "FLOORPLAN: no on-track place for [$inst getName]"
   }
   $inst setPlacementStatus FIRM
@@ -96,8 +99,8 @@ lassign [master_size $matrix_memory] matrix_width matrix_height
 set buffer_channel 17.0
 set buffer_y [grid_y [expr {$core_top - $buffer_height}]]
 set buffer1_x [grid_x [expr {$core_left + $buffer_width + $buffer_channel + $site_width - 1e-6}]]
-place [lindex $line_buffers 0] $core_left $buffer_y MY
-place [lindex $line_buffers 1] $buffer1_x $buffer_y R0
+place [lindex $line_buffers 0] $core_left $buffer_y MY $::steps_down
+place [lindex $line_buffers 1] $buffer1_x $buffer_y R0 $::steps_down
 set west_band_end [expr {$buffer1_x + $buffer_width + $halo_x}]
 
 # EAST BAND
@@ -107,12 +110,15 @@ set west_band_end [expr {$buffer1_x + $buffer_width + $halo_x}]
 set memory_channel 30.0
 set outer_x [grid_x [expr {$core_right - $memory_width}]]
 set inner_x [grid_x [expr {$outer_x - $memory_channel - $memory_width}]]
-set memory_top [grid_y [expr {$core_top - $memory_height}]]
-set memory_rows [list $memory_top [grid_y [expr {$memory_top - $memory_height}]] $core_bottom]
-foreach index {0 1 2} y $memory_rows {
-  place [lindex $line_memories $index] $inner_x $y MY
-  place [lindex $line_memories [expr {$index + 3}]] $outer_x $y R0
+set y [grid_y [expr {$core_top - $memory_height}]]
+foreach index {0 1} {
+  place [lindex $line_memories $index] $inner_x $y MY $::steps_down
+  place [lindex $line_memories [expr {$index + 3}]] $outer_x $y R0 $::steps_down
+  set below [microns [[[lindex $line_memories $index] getBBox] yMin]]
+  set y [grid_y [expr {$below - $memory_height}]]
 }
+place [lindex $line_memories 2] $inner_x $core_bottom MY $::steps_up
+place [lindex $line_memories 5] $outer_x $core_bottom R0 $::steps_up
 set gap_bottom [microns [[[lindex $line_memories 2] getBBox] yMax]]
 set gap_top [microns [[[lindex $line_memories 1] getBBox] yMin]]
 set east_band_start [expr {$inner_x - $halo_x}]
@@ -122,7 +128,7 @@ set east_band_start [expr {$inner_x - $halo_x}]
 # the band, where the warp takes its words.
 set matrix_x [grid_x [expr {$west_band_end + $halo_x + $site_width - 1e-6}]]
 set matrix_y [grid_y [expr {$core_top - $matrix_height}]]
-place $matrix_memory $matrix_x $matrix_y MY
+place $matrix_memory $matrix_x $matrix_y MY $::steps_down
 
 puts [format "FLOORPLAN: bands west %.2f to %.2f, middle %.2f to %.2f, east %.2f to %.2f um" \
   $core_left $west_band_end $west_band_end $east_band_start $east_band_start $core_right]

@@ -1,6 +1,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(VSE_REPORT_STAGE)] ? $::env(VSE_REPORT_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
+if {[info exists ::env(VSE_REPORT_SPEF)]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(VSE_REPORT_SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set report [open $::env(VSE_REPORT) w]
@@ -88,10 +95,20 @@ proc worst {args} {
   }
   return [format "%.1f ps" [sta::time_sta_ui [[lindex $paths 0] slack]]]
 }
-note "register file loop     [worst -from $register_flops -to $register_flops] (slow, entry to entry)"
+set loop_slack [worst -from $register_flops -to $register_flops]
+note "register file loop     $loop_slack (slow, entry to entry)"
 note "into the register file [worst -to $register_flops] (slow)"
 note "out of it              [worst -from $register_flops] (slow)"
 close $report
 
 report_checks -path_delay max -corner slow -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_checks -path_delay max -corner slow -from $register_flops -to $register_flops -format full -fields {fanout} -digits 1
+
+# VERDICT
+if {[info exists ::env(VSE_REPORT_STRICT)] && $::env(VSE_REPORT_STRICT) eq "1"} {
+  if {$loop_slack eq "none" || [lindex $loop_slack 0] < 0} {
+    puts "REGISTER FILE FAIL: loop slack $loop_slack"
+    exit 1
+  }
+  puts "REGISTER FILE PASS: loop slack $loop_slack"
+}

@@ -9,7 +9,8 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -python -exit
 CHECKS_DB ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb $(CHECKS_RESULTS)/3_place.odb \
   $(CHECKS_RESULTS)/3_3_place_gp.odb) $(CHECKS_RESULTS)/6_final.odb)
 
-.PHONY: check-four-state check-four-state-bad check-scan check-scan-bad check-vt check-vt-bad
+.PHONY: check-four-state check-four-state-bad check-scan check-scan-bad check-vt check-vt-bad check-clock \
+  check-register-file
 
 # FOUR-STATE RESET
 check-four-state:
@@ -53,3 +54,22 @@ check-vt-bad:
 	$(PYTHON) scripts/vt_share.py --db $(CHECKS_BUILD)/vt_bad/vse.odb > $(CHECKS_BUILD)/vt_bad/check.log 2>&1; \
 	  test $$? -eq 1
 	grep '^VT FAIL: SLVT share .* is over 28%' $(CHECKS_BUILD)/vt_bad/check.log
+
+# CLOCK TREE
+# Insertion, skew and the port registers' offset on the routed block, one corner a session.
+check-clock:
+	mkdir -p $(CHECKS_BUILD)
+	status=0; for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=check_clock_$$corner \
+	    CORNERS=$$corner VSE_CLOCK_STRICT=1 VSE_CLOCK_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
+	    VSE_CLOCK_SDC=$(abspath $(FLOW_RESULTS)/6_final.sdc) VSE_CLOCK_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
+	    VSE_CLOCK_REPORT=$(abspath $(CHECKS_BUILD)/clock_$$corner.txt) || status=1; \
+	done; exit $$status
+
+# REGISTER-FILE LOOP
+# Worst slack of the loop and the register file's share of the cell area, on the routed block.
+check-register-file:
+	mkdir -p $(CHECKS_BUILD)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report.tcl) RUN_LOG_NAME_STEM=check_register_file \
+	  VSE_REPORT_STAGE=6_final VSE_REPORT_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
+	  VSE_REPORT_STRICT=1 VSE_REPORT=$(abspath $(CHECKS_BUILD)/register_file.txt)

@@ -1,9 +1,9 @@
-include = "signoff/vse.limits.toml"
+include = ["signoff/vse.limits.toml", "signoff/vse_power.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/vse/base/1_synth.v"
+synth = "build/flow/results/asap7/vse/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/vse/base/6_final.odb"
 gds = "build/flow/results/asap7/vse/base/6_final.gds"
 
@@ -18,14 +18,17 @@ sdc = ["flow/vse_shift.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
+lib = { slow = "build/macros/fakeram7_64x256.lib", typical = "build/macros/fakeram7_64x256.lib", fast = "build/macros/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/macros/fakeram7_2048x39.sv"]
+lib = { slow = "build/macros/fakeram7_2048x39.lib", typical = "build/macros/fakeram7_2048x39.lib", fast = "build/macros/fakeram7_2048x39.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/macros/fakeram7_256x256.sv"]
+lib = { slow = "build/macros/fakeram7_256x256.lib", typical = "build/macros/fakeram7_256x256.lib", fast = "build/macros/fakeram7_256x256.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,91 @@
+# CLOCK GATE COPIES
+# The tree is built for the root net alone (CTS_ARGS), so that every clock gate drives its flops directly
+# instead of a deep tree of its own. A gate is copied, one copy for each cluster of its flops cut by
+# location, until no copy has more than VSE_GATE_SINKS flops or spans more than VSE_GATE_SPAN um. The
+# copies share the gate's clock and enable nets.
+set clock_net [[$block findBTerm clk_core] getNet]
+
+set flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+  dict set flops [[sta::sta_to_db_inst $cell] getId] 1
+}
+
+# Halves a list of {iterm x y} across its longer side until no part has more than limit entries or
+# spans more than span (width and height together, in database units).
+proc split_sinks {sinks limit span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
+}
+
+proc centre {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [dict exists $flops [$inst getId]]} continue
+  lappend gates $inst
+}
+
+# Every gate is swapped to VSE_GATE_CELL, whose drive carries its flops without a tree below it.
+set gate_master [[ord::get_db] findMaster $::env(VSE_GATE_CELL)]
+set copies 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set output ""
+  foreach pin [$gate getITerms] {
+    if {[$pin isOutputSignal]} {
+      set output $pin
+    }
+  }
+  set gated_net [$output getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {$iterm eq $output} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set clusters [split_sinks $sinks $::env(VSE_GATE_SINKS) [expr {$::env(VSE_GATE_SPAN) * $dbu}]]
+  if {[llength $clusters] == 1} continue
+  $gate setLocation {*}[centre [lindex $clusters 0]]
+  for {set index 1} {$index < [llength $clusters]} {incr index} {
+    set cluster [lindex $clusters $index]
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+    set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+    foreach pin [$gate getITerms] {
+      set name [[$pin getMTerm] getName]
+      if {$pin eq $output} {
+        [$copy findITerm $name] connect $net
+      } elseif {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} {
+        [$copy findITerm $name] connect [$pin getNet]
+      }
+    }
+    foreach sink $cluster {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[centre $cluster]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  puts "CTS: [$gate getName] with [llength $sinks] flops split into [llength $clusters] gates"
+}
+global_connect
+puts "CTS: $copies clock gate copies"

@@ -1,0 +1,104 @@
+# BACK-END STAGES
+# Clock tree, routing, final database and hand-off views, keyed like the stages of flow.mk.
+VIEWS_BUILD := build/views
+MACRO_LIBERTY := build/macros
+
+# The tree builder may use the SLVT buffers that the rest of the flow leaves alone.
+CTS_DONT_USE := $(filter-out BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL,$(FLOW_DONT_USE))
+
+CTS_HASH := $(call text_hash,$(PLACE_HASH) $(CTS_DONT_USE) $(call flow_hash,flow/backend.mk flow/cts_trunk.tcl flow/cts_gates.tcl flow/cts_repair.tcl flow/region_legalise.tcl))
+GLOBAL_ROUTE_HASH := $(call text_hash,$(CTS_HASH) $(call flow_hash,flow/route_global.tcl))
+ROUTE_HASH := $(call text_hash,$(GLOBAL_ROUTE_HASH) $(call flow_hash,flow/route_decap.tcl))
+FINAL_HASH := $(call text_hash,$(ROUTE_HASH) $(call flow_hash,flow/final_spef.tcl flow/layer_rc.tcl))
+VIEWS_HASH := $(call text_hash,$(FINAL_HASH) $(call flow_hash,flow/final_views.tcl))
+
+CTS_STAMP := $(FLOW_STAMPS)/cts.$(CTS_HASH)
+GLOBAL_ROUTE_STAMP := $(FLOW_STAMPS)/global_route.$(GLOBAL_ROUTE_HASH)
+ROUTE_STAMP := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+FINAL_STAMP := $(FLOW_STAMPS)/final.$(FINAL_HASH)
+VIEWS_STAMP := $(FLOW_STAMPS)/views.$(VIEWS_HASH)
+
+.PHONY: cts global-route route final views clock-report macro-liberty power-sources check-power-sources \
+  check-floorplan-final
+
+cts: $(CTS_STAMP)
+global-route: $(GLOBAL_ROUTE_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP) macro-liberty
+views: $(VIEWS_STAMP)
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+	$(ORFS) clean_cts
+	$(ORFS) do-cts DONT_USE_CELLS='$(CTS_DONT_USE)'
+	$(call clock_report,4_cts)
+	touch $@
+
+$(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
+	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -f $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+	$(ORFS) do-finish do-gds
+	$(call clock_report,6_final,$(abspath $(FLOW_RESULTS)/6_final.spef))
+	touch $@
+
+# CLOCK REPORT
+# One session a corner, each with only that corner loaded, as sign-off times them. The arguments are the
+# stage and, once routed, its SPEF.
+define clock_report
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_$(1)_$$corner \
+	    CORNERS=$$corner VSE_CLOCK_DB=$(abspath $(FLOW_RESULTS)/$(1).odb) VSE_CLOCK_SDC=$(abspath $(FLOW_RESULTS)/$(1).sdc) \
+	    VSE_CLOCK_SPEF=$(2) VSE_CLOCK_REPORT=$(abspath $(FLOW_BUILD)/clock_$(1)_$$corner.txt) > /dev/null || exit 1; \
+	  cat $(FLOW_BUILD)/clock_$(1)_$$corner.txt; \
+	done
+endef
+
+clock-report: final
+	$(call clock_report,6_final,$(abspath $(FLOW_RESULTS)/6_final.spef))
+
+# VIEWS
+# GDS, abstract, netlist, parasitics and constraints of the final database, and one Liberty view a corner,
+# each written in a session with only that corner loaded.
+$(VIEWS_STAMP): | $(FINAL_STAMP)
+	rm -f $(FLOW_STAMPS)/views.*
+	rm -rf $(VIEWS_BUILD) && mkdir -p $(VIEWS_BUILD)
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/final_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VSE_VIEWS=$(abspath $(VIEWS_BUILD)) > /dev/null || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_BUILD)/vse.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_BUILD)/vse.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_BUILD)/vse.spef
+	cp flow/vse_func.sdc flow/vse_shift.sdc $(VIEWS_BUILD)/
+	touch $@
+
+# SIGN-OFF INPUTS
+# Macro Liberty without power tables, so that sign-off counts each macro at its given power alone.
+FAKERAM_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_64x256.lib fakeram7_2048x39.lib fakeram7_256x256.lib)
+
+macro-liberty:
+	python3 flow/liberty_nopower.py --out $(MACRO_LIBERTY) $(FAKERAM_LIBERTY)
+
+# Feed points on the M9 straps at a bump pitch, for the [power] table of sign-off. The committed copy in
+# signoff/vse_power.toml must equal the one written from the final database.
+POWER_SOURCES := $(FLOW_BUILD)/power_sources.toml
+
+power-sources: final
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/power_sources.tcl) RUN_LOG_NAME_STEM=power_sources \
+	  VSE_POWER_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) VSE_POWER_SOURCES=$(abspath $(POWER_SOURCES)) > /dev/null
+
+check-power-sources: power-sources
+	diff signoff/vse_power.toml $(POWER_SOURCES)
+
+check-floorplan-final: final
+	$(CHECK_FLOORPLAN) --db $(FLOW_RESULTS)/6_final.odb --chains $(FLOW_BUILD)/scan_chains.txt
