@@ -11,6 +11,10 @@ export POST_CTS_TCL = $(VSE_FLOW)/cts_repair.tcl
 export VSE_GATE_SINKS = 32
 export VSE_GATE_SPAN = 40
 export VSE_GATE_CELL = ICGx5_ASAP7_75t_SL
+# The enable pins of a gate's copies get a buffer for each cluster of at most this many within this span.
+export VSE_ENABLE_SINKS = 12
+export VSE_ENABLE_SPAN = 50
+export VSE_ENABLE_BUFFER = BUFx6f_ASAP7_75t_R
 # The tree is built for the root net alone, and the gates drive their flops directly.
 # The gates are sinks of the tree builder's macro kind, which it clusters by four over 330 um unless told.
 export CTS_ARGS = -clk_nets clk_root -sink_clustering_enable -repair_clock_nets \

@@ -89,3 +89,28 @@ foreach gate $gates {
 }
 global_connect
 puts "CTS: $copies clock gate copies"
+
+# ENABLE BUFFERS
+# The copies of one gate share its enable net, which then spans the whole unit: the warp's stage gate
+# has over 150 copies, and its enable from the output stall arrived 130 ps late with a slow edge. The
+# enable pins of a gate with many copies are cut into clusters by location, and each cluster gets a
+# buffer of its own.
+set enable_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getNet] eq "NULL"} continue
+  lassign [$iterm getAvgXY] found x y
+  dict lappend enable_pins [[$iterm getNet] getName] [list $pin $x $y]
+}
+set enable_buffers 0
+dict for {net_name sinks} $enable_pins {
+  if {[llength $sinks] <= $::env(VSE_ENABLE_SINKS)} continue
+  foreach cluster [split_sinks $sinks $::env(VSE_ENABLE_SINKS) [expr {$::env(VSE_ENABLE_SPAN) * $dbu}]] {
+    lassign [centre $cluster] x y
+    insert_buffer -buffer_cell $::env(VSE_ENABLE_BUFFER) -net [get_nets -of_objects [lindex $cluster 0 0]] -load_pins [lmap sink $cluster {lindex $sink 0}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name enable_buffer -net_name enable_net
+    incr enable_buffers
+  }
+}
+puts "CTS: $enable_buffers enable buffers"
