@@ -34,12 +34,14 @@ early: $(PLACED_ODB) macro-liberty
 
 # SIGN-OFF
 # Every stage from the committed files, the sign-off command, then the project's own checks. Each runs
-# even when another fails, and the target fails if any did.
+# even when another fails, and the target fails if any did. There is no flat timing check across a
+# hierarchy, because the block is one flat netlist.
 own-checks: check-four-state check-scan check-vt check-floorplan-final check-clock check-register-file \
   check-power-sources
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff: final
 	status=0; \
-	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --out build/signoff/vse || status=1; \
+	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/vse || status=1; \
 	$(MAKE) -k own-checks CHECKS_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status

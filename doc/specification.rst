@@ -518,6 +518,8 @@ The tree is built as follows.
 - Every clock gate is copied until no copy drives more than 32 flops or spans
   more than 40 um, and the copies drive their flops directly. The tree is
   built for the root net alone, with the gates and the ungated flops as sinks.
+  The enable pins of a gate's copies get a buffer for each cluster of at most
+  12 within 50 um, since one enable net across the warp arrived too late.
 - Each macro clock pin gets its own buffer, fed from the net one level above
   the nearest ungated leaf buffer, so the macros are clocked about 20 ps ahead
   of the flops. Every fakeram input needs 50 ps of hold, and the read paths

@@ -1,3 +1,10 @@
+# LAYER ADJUSTMENT
+# With the platform's 0.25 on every layer, the first detailed route left 22,784 violations after its
+# first iteration, three quarters of them on M2 beside the cell pins. M2 and M3 keep more of their
+# tracks free.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+
 # CLOCK LAYERS
 # The router gives the clock range to nets above the leaves, so the trunk and the upper levels of the
 # tree run on M6 and M7, and the leaf nets on the signal layers.

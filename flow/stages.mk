@@ -18,7 +18,7 @@ ROUTE_STAMP := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 FINAL_STAMP := $(FLOW_STAMPS)/final.$(FINAL_HASH)
 VIEWS_STAMP := $(FLOW_STAMPS)/views.$(VIEWS_HASH)
 
-.PHONY: cts global-route route final views clock-report macro-liberty power-sources check-power-sources \
+.PHONY: cts global-route route final views clock-report macro-liberty power-sources check-power-sources picture \
   check-floorplan-final
 
 cts: $(CTS_STAMP)
@@ -102,3 +102,8 @@ check-power-sources: power-sources
 
 check-floorplan-final: final
 	$(CHECK_FLOORPLAN) --db $(FLOW_RESULTS)/6_final.odb --chains $(FLOW_BUILD)/scan_chains.txt
+
+# PICTURE
+# The routed block as drawn from its GDS, for the README and the run records.
+picture: final
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=runs/routed.png -rd width=600

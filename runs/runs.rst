@@ -3,9 +3,10 @@ Runs
 
 Each row is one run that decided something. Slack is in ps at the SS corner
 (0.63 V, 100 C) with 5% derate and the 28 ps setup uncertainty, hold at FF
-with 8 ps, both from placement-estimated parasitics and an ideal clock until
-a tree is built. Area is the standard-cell area without taps. Overflow and
-DRC counts need routing, which no run has reached yet.
+with 8 ps. Up to placement the figures use placement-estimated parasitics and
+an ideal clock, at the tree and global route the flow's own estimates with
+the built tree, and after routing the sign-off command's extracted figures.
+Area is the standard-cell area without taps.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +55,36 @@ DRC counts need routing, which no run has reached yet.
      - 64,147
      - 9,385.2
      - ``02_placement.rst``
+   * - LVT tree, line memories overlapping
+     - 12
+     - global route (stopped in antenna repair)
+     - -2.8
+     - -3.3
+     - +10.0
+     - 0
+     - none
+     - 71,469 after the tree
+     - not read
+     - ``03_first_full_pass.rst``
+   * - first full pass, SLVT tree
+     - 12
+     - detailed route, second iteration (stopped)
+     - -12.0 at global route
+     - -22.1
+     - +10.0
+     - 0
+     - 22,784 after the first iteration
+     - 69,877
+     - 10,046.7
+     - ``03_first_full_pass.rst``
+   * - first full pass, global route with M2 and M3 adjusted
+     - 12
+     - global route
+     - +1.2
+     - 0
+     - +10.0
+     - 0
+     - none
+     - not read
+     - not read
+     - ``03_first_full_pass.rst``
