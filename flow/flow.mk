@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/vse/base
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/vse/base
 FLOW_THREADS := 8
 
 # The platform overwrites DONT_USE_CELLS from the design configuration, so the list goes on the command line.

@@ -9,39 +9,50 @@ CTS_DONT_USE := $(filter-out BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL,$(FLOW_DONT_USE
 CTS_HASH := $(call text_hash,$(PLACE_HASH) $(CTS_DONT_USE) $(call flow_hash,flow/backend.mk flow/cts_trunk.tcl flow/cts_gates.tcl flow/cts_repair.tcl flow/region_legalise.tcl))
 GLOBAL_ROUTE_HASH := $(call text_hash,$(CTS_HASH) $(call flow_hash,flow/route_global.tcl))
 ROUTE_HASH := $(call text_hash,$(GLOBAL_ROUTE_HASH) $(call flow_hash,flow/route_decap.tcl))
+# The ECO's margins (ps) over the extracted slack of each corner, below which it repairs.
+VSE_ECO_SETUP_MARGIN ?= 5
+VSE_ECO_HOLD_MARGIN ?= 5
+# Inputs that the functional SDC holds by case analysis, which the stock flow leaves unbuffered, and the
+# cell of their input buffer.
+VSE_ECO_HELD_PORTS := scan_en scan_mode
+VSE_ECO_PORT_BUFFER := BUFx4f_ASAP7_75t_R
+ECO_HASH := $(call text_hash,$(ROUTE_HASH) $(VSE_ECO_SETUP_MARGIN) $(VSE_ECO_HOLD_MARGIN) $(VSE_ECO_HELD_PORTS) \
+  $(VSE_ECO_PORT_BUFFER) $(call flow_hash,flow/eco_extract.tcl flow/eco.tcl flow/layer_rc.tcl))
 FINAL_HASH := $(call text_hash,$(ROUTE_HASH) $(call flow_hash,flow/final_spef.tcl flow/layer_rc.tcl))
 VIEWS_HASH := $(call text_hash,$(FINAL_HASH) $(call flow_hash,flow/final_views.tcl))
 
 CTS_STAMP := $(FLOW_STAMPS)/cts.$(CTS_HASH)
 GLOBAL_ROUTE_STAMP := $(FLOW_STAMPS)/global_route.$(GLOBAL_ROUTE_HASH)
 ROUTE_STAMP := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+ECO_STAMP := $(FLOW_STAMPS)/eco.$(ECO_HASH)
 FINAL_STAMP := $(FLOW_STAMPS)/final.$(FINAL_HASH)
 VIEWS_STAMP := $(FLOW_STAMPS)/views.$(VIEWS_HASH)
 
-.PHONY: cts global-route route final views clock-report macro-liberty power-sources check-power-sources picture \
+.PHONY: cts global-route route eco final views clock-report macro-liberty power-sources check-power-sources picture \
   check-floorplan-final
 
 cts: $(CTS_STAMP)
 global-route: $(GLOBAL_ROUTE_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 final: $(FINAL_STAMP) macro-liberty
 views: $(VIEWS_STAMP)
 
 $(CTS_STAMP): | $(PLACE_STAMP)
-	rm -f $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+	rm -f $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
 	$(ORFS) clean_cts
 	$(ORFS) do-cts DONT_USE_CELLS='$(CTS_DONT_USE)'
 	$(call clock_report,4_cts)
 	touch $@
 
 $(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
-	rm -f $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+	rm -f $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 	touch $@
 
 $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -49,6 +60,24 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
 	$(ORFS) do-finish do-gds
 	$(call clock_report,6_final,$(abspath $(FLOW_RESULTS)/6_final.spef))
+	touch $@
+
+# ECO
+# Timing repair on the extracted, routed database, a tree for the inputs that case analysis holds, and
+# incremental routing of what changed. It writes 5_eco.odb and .sdc beside the route stage's database
+# and is not yet part of the chain to the final database. Its first runs extracted in the session that
+# routes, which drops the router's patches, and the incremental route then reported over a million
+# violations on nets that it did not touch (run record "Routed block and the first whole sign-off run");
+# extraction now runs in a session of its own.
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	rm -f $(FLOW_STAMPS)/eco.*
+	rm -f $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_eco.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  VSE_ECO_SETUP_MARGIN=$(VSE_ECO_SETUP_MARGIN) VSE_ECO_HOLD_MARGIN=$(VSE_ECO_HOLD_MARGIN) \
+	  VSE_ECO_HELD_PORTS='$(VSE_ECO_HELD_PORTS)' VSE_ECO_PORT_BUFFER=$(VSE_ECO_PORT_BUFFER) > /dev/null
+	test -s $(FLOW_RESULTS)/5_eco.odb && test -s $(FLOW_RESULTS)/5_eco.sdc
+	grep '^ECO:' $(FLOW_LOGS)/5_4_eco.log
 	touch $@
 
 # CLOCK REPORT

@@ -12,16 +12,13 @@ for key in ("gds", "png"):
         sys.exit(f"gds_picture: -rd {key}=... is missing")
 
 # METAL LAYERS
-# The supply mesh (M8 and M9) is drawn thin and last, so that the signal routing shows through it.
+# Signal routing on M2 to M5. M6 and above hold mostly the supply straps, which would hide the rest, and
+# are left out; the macros show as the areas that the routing avoids.
 layers = [
-    ("M2", 20, 0x9ec5e8, 40),
-    ("M3", 30, 0x6aa84f, 40),
-    ("M4", 40, 0xe69138, 50),
-    ("M5", 50, 0x8e7cc3, 50),
-    ("M6", 60, 0xcc0000, 70),
-    ("M7", 70, 0x3d85c6, 70),
-    ("M8", 80, 0x999999, 30),
-    ("M9", 90, 0x666666, 30),
+    ("M2", 20, 0x9ec5e8, 60),
+    ("M3", 30, 0x6aa84f, 60),
+    ("M4", 40, 0xe69138, 60),
+    ("M5", 50, 0x8e7cc3, 60),
 ]
 
 view = pya.LayoutView()
@@ -30,6 +27,8 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 view.clear_layers()
 for name, number, colour, alpha in layers:
     properties = pya.LayerPropertiesNode()
@@ -37,14 +36,16 @@ for name, number, colour, alpha in layers:
     properties.name = name
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 0
+    # Layers under 50 are drawn as outlines alone.
+    properties.dither_pattern = 0 if alpha >= 50 else 1
     properties.transparent = alpha < 50
     view.insert_layer(view.end_layers(), properties)
 
-view.zoom_fit()
+# The picture has the die's proportions.
+box = view.cellview(0).layout().top_cell().dbbox()
+view.zoom_box(box)
 
 width = int(arguments.get("width", 700))
-box = view.box()
 height = int(width * box.height() / box.width())
 view.save_image(arguments["png"], width, height)
 print(f"gds_picture: wrote {arguments['png']} ({width} x {height})")

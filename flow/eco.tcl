@@ -1,0 +1,212 @@
+# ECO ON THE ROUTED DATABASE
+# Reads the filled, routed database and the SPEF that flow/eco_extract.tcl wrote from it in a session of
+# its own (extraction drops the router's patches from the database in memory, and the incremental
+# route then reports them as violations), and times each corner on it.
+# Where setup or hold misses its margin, it repairs timing, places only the new and resized cells,
+# unroutes the nets whose pins changed, and routes them again incrementally. The result is written as
+# 5_eco.odb beside the route stage's database.
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_route.odb 5_route.sdc
+source [file join $::env(VSE_FLOW) layer_rc.tcl]
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set setup_margin $::env(VSE_ECO_SETUP_MARGIN)
+set hold_margin $::env(VSE_ECO_HOLD_MARGIN)
+set spef [file join $::env(RESULTS_DIR) 5_eco_in.spef]
+
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The worst setup and hold slack of each corner, in the SDC's ps.
+proc corner_slacks {} {
+  set lines {}
+  foreach corner $::env(CORNERS) {
+    lappend lines [format "%s setup %.1f hold %.1f" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  return $lines
+}
+
+read_parasitics $spef
+set before [corner_slacks]
+puts "ECO: before: [join $before {; }]"
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set needs_setup [expr {$setup_slack < $setup_margin}]
+set needs_hold [expr {$hold_slack < $hold_margin}]
+
+# HELD INPUTS
+# The functional SDC holds scan_en and scan_mode by case analysis, so neither the stock port buffering
+# nor repair_design touches their nets, and scan_en reached every scan flop straight from its port.
+# Each such port gets a buffer, and its net a tree, with the case analysis lifted for the repair.
+set held_ports {}
+foreach name $::env(VSE_ECO_HELD_PORTS) {
+  set iterms [[[$block findBTerm $name] getNet] getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lappend held_ports $name
+  puts "ECO: input $name drives [llength $iterms] pins without a buffer"
+}
+
+if {!$needs_setup && !$needs_hold && [llength $held_ports] == 0} {
+  puts "ECO: both corners meet their margins and every input is buffered; the routed database is kept unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
+  exit
+}
+
+# What each net connects and which master each instance has, to find what the repair changed.
+proc net_pins {} {
+  set result [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} { continue }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+proc inst_masters {} {
+  set result [dict create]
+  foreach inst [$::block getInsts] {
+    dict set result [$inst getName] [[$inst getMaster] getName]
+  }
+  return $result
+}
+
+remove_fillers
+set pins_before [net_pins]
+set masters_before [inst_masters]
+
+global_route -start_incremental
+if {[llength $held_ports] > 0} {
+  # insert_buffer stops in the placer's legality check on a routed database (SIGFPE), so the buffer
+  # is made in the database, beside the port, and takes over every load of the port's net.
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $::env(VSE_ECO_PORT_BUFFER)]
+  foreach name $held_ports {
+    set port_net [[$block findBTerm $name] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_input_buffer]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    foreach mterm [$buffer_master getMTerms] {
+      switch [$mterm getIoType] {
+        INPUT { [$buffer findITerm [$mterm getName]] connect $port_net }
+        OUTPUT { [$buffer findITerm [$mterm getName]] connect $buffered }
+      }
+    }
+    set box [[$block findBTerm $name] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  unset_case_analysis [get_ports $held_ports]
+  repair_design -verbose
+  # The functional SDC holds both at 0.
+  set_case_analysis 0 [get_ports $held_ports]
+}
+if {$needs_hold} {
+  repair_timing -hold -hold_margin $hold_margin -skip_vt_swap -skip_crit_vt_swap -verbose
+}
+if {$needs_setup} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap \
+    -skip_buffer_removal -verbose
+}
+
+# Only new and resized cells move.
+set changed_insts {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed_insts $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $changed_insts] new or resized instances"
+
+set pins_after [net_pins]
+set unrouted 0
+set rerouted [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+    set changed 1
+  } else {
+    set changed 0
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $changed_insts [$iterm getInst]] >= 0} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted $name 1
+    incr unrouted
+  }
+}
+puts "ECO: $unrouted nets unrouted for the changed pins"
+global_route -end_incremental
+
+# The detailed router routes every net that has guides, and the database keeps the guides of the first
+# global route, so a net that keeps its wires gives up its guides; only the unrouted nets are routed.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} { continue }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts "ECO: $kept routed nets keep their wires"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
+    VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[env_var_exists_and_non_empty $var]} {
+    lappend route_args $flag $::env($var)
+  }
+}
+detailed_route {*}$route_args
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
+
+# The slack after the ECO, extracted once the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_parasitics $spef
+puts "ECO: before: [join $before {; }]"
+puts "ECO: after: [join [corner_slacks] {; }]"
+file delete $spef
