@@ -110,7 +110,10 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - The flow writes run-time Liberty copies without power tables for
        sign-off.
-     - sign-off power report, ``power/instances.tsv``
+     - sign-off power report, ``power/instances.tsv``: on the final
+       database with unique net names the macros add 27.5 mW, their given
+       powers, and each macro's own Liberty power reads a few uW at most (run record
+       "Routed block and the first whole sign-off run")
    * - DR-13
      - At the 52% outline the east band from x = 125 is 2.8 um short.
      - medium
@@ -122,7 +125,9 @@ that covers it. Bench runs are named by their ``+test`` argument.
        skew limit but sit 60 ps off the mean.
      - medium
      - Port registers within 25 ps of the mean arrival.
-     - clock tree record, own latency report
+     - clock tree record, own latency report; on the final database with
+       extracted parasitics 10.6 ps at SS and 8.3 ps at FF (run record
+       "Routed block and the first whole sign-off run")
    * - R2-1
      - A fixed lead bounds the disparity range of a pass to about 13 pixels at
        16 entries, so a smooth slope from 0 to 40 pixels lost 60% of the line.

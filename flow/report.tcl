@@ -45,6 +45,10 @@ foreach inst [$block getInsts] {
     set tap_area [expr {$tap_area + $area}]
     continue
   }
+  # Fill and decap fill the free rows of a routed block and count as neither cells nor taps.
+  if {[string match FILLER* $master] || [string match DECAP* $master]} {
+    continue
+  }
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[string match SDFH* $master]} { incr scan_flops }

@@ -88,3 +88,14 @@ Area is the standard-cell area without taps.
      - not read
      - not read
      - ``03_first_full_pass.rst``
+   * - routed block, first whole sign-off run
+     - 12
+     - final database, GDS, ``make signoff``
+     - -5.3 (sign-off, extracted)
+     - -17.4
+     - +1.5 (ECO's extracted timing); shift-mode port inputs -32.4 at SS
+     - 0
+     - 0 router violations after 8 iterations
+     - 69,912
+     - 10,049.5
+     - ``04_routed_signoff.rst``

@@ -87,6 +87,10 @@ def check_outline(block, settings, check):
         area = microns(block, master.getWidth()) * microns(block, master.getHeight())
         if master.isBlock():
             macro_area += area
+        elif master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP")):
+            # Fill and decap fill the free rows of a routed block; like sign-off, the share counts
+            # cells, taps and macros only.
+            continue
         else:
             cell_area += area
     utilisation = (cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1]))

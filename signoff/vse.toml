@@ -36,6 +36,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the eight chains are stitched after placement"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "bits 31:26 of a subpixel beat are zero (interface description, Subpixel stream)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]

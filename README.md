@@ -8,39 +8,40 @@ subpixel lattice with separable 4-tap, 16-phase filters. It is one flat ASAP7
 hard macro at 1.0625 GHz (941 ps) with nine SRAM macros; the display
 processor carries two copies, one per eye.
 
-![Placed vse at global route: line buffers west, matrix memory top middle, warp (blue), register file (red), splat (green), normalizer (purple), horizontal filter (cyan), vertical filter (orange) and interleaver (dark blue) between the line-memory columns](runs/placed.png)
+![Routed vse, signal layers M2 to M5 from the final GDS](runs/routed.png)
 
-The block at global route in the first full pass (`runs/placed.png`, drawn by
-`scripts/layout_boxes.py` and `scripts/layout_picture.py` from
-`5_1_grt.odb`). No run has reached the routed GDS yet, so there is no routed
-picture.
+The routed block from its final GDS (`runs/routed.png`, drawn by
+`scripts/gds_picture.py`, signal layers M2 to M5; the supply straps on M6 to
+M9 are left out). The placed picture of the first full pass, with the units
+coloured, is `runs/placed.png`.
 
 ## Targets and results
 
-The layout figures come from the first full pass
-(run record "First full pass: clock tree, routing and sign-off" in `runs/`: RTL of commit `9c71f39`, flow of commit
-`e963e83`), the bench and coverage figures from the CI run on commit `c1c2682`. That
-pass stopped in detailed routing, so every layout figure below is the flow's
-own estimate at the tree or global-route stage, not the sign-off command's on
-extracted parasitics. Nothing here has passed the sign-off command's full
-run.
+The layout figures come from the routed block and its first whole sign-off
+run (run record "Routed block and the first whole sign-off run" in `runs/`:
+RTL of commit `9c71f39`, flow through the final database of commit
+`e169265`, sign-off command 1.6d, extracted parasitics), unless a row names
+another stage. The bench and coverage figures come from the same sign-off
+run. The run's verdict is SIGNOFF FAIL: the block is not signed off.
 
 | target | limit | measured | run and stage |
 |---|---|---|---|
-| clock `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup WNS -12.0 ps, TNS -22.1 ps | first full pass, global route |
-| hold | 8 ps uncertainty, SS and FF | +10.0 ps after repair | first full pass, global route |
-| register-file loop | one cycle, no exception | +100.3 ps, 13.5% of cell area | first full pass, global route (placement estimate) |
-| insertion delay | at most 350 ps | 332.6 ps SS, 222.6 ps FF (mean flop arrival) | first full pass, tree stage |
-| skew | at most 80 ps, flops and macros | 60.7 ps SS, 44.1 ps FF | first full pass, tree stage |
-| port registers | within 25 ps of the mean arrival | 13.4 ps SS, 12.0 ps FF | first full pass, tree stage |
-| throughput | at least 1000 pixels per kcycle | 1000 | bench `workload` |
-| line time | at most 16,397 cycles | 12,089 | bench `workload` |
-| size | about 50,000 cells, at most 100,000 | 65,111 synthesised, 69,877 at global route | first full pass |
-| SLVT share | at most 28% of cells | 25.9% | first full pass, global route |
-| outline | 4:5 at 52% utilization at RTL freeze | 230.364 x 287.820 um, 52.0% of the synthesised netlist, 54.2% at global route | first full pass |
-| routing | no overflow, no DRC marker | no overflow; detailed routing not finished | first full pass |
-| static IR drop | at most 3% per rail | not yet measured | not routed |
-| sign-off | SIGNOFF PASS | not run in full | |
+| clock `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup WNS -5.3 ps, TNS -17.4 ps (7 endpoints) | sign-off, final database |
+| hold | 8 ps uncertainty, every corner | functional +8.8 SS, +5.7 TT, +1.5 FF; shift mode -32.4 ps on 6 port-input paths | sign-off, final database |
+| register-file loop | one cycle, no exception | +93.8 ps at SS, 1,353.1 um2 = 13.5% of the 10,049.5 um2 cell area | own check, final database and SPEF |
+| insertion delay | at most 350 ps | 259.1 ps SS, 168.7 ps FF (mean flop arrival) | own clock report, final database and SPEF |
+| skew | at most 80 ps, flops and macros | 59.7 ps SS, 46.9 ps FF | own clock report, final database and SPEF |
+| port registers | within 25 ps of the mean arrival | 10.6 ps SS, 8.3 ps FF (sign-off: 10.6 ps functional, 15.4 ps shift) | own clock report and sign-off |
+| clock slew | sign-off's limit, 60 ps at TT | 125.8 ps on 222 of 9,621 clock pins | sign-off, final database |
+| throughput | at least 1000 pixels per kcycle | 1000 | sign-off bench |
+| line time | at most 16,397 cycles | 12,089 | sign-off bench |
+| size | about 50,000 cells, at most 100,000 | 65,111 synthesised, 69,912 placed (without taps, fill, decap) | sign-off |
+| SLVT share | at most 28% of cells | 25.89% | own check, final database |
+| outline | 4:5 at 52% utilization at RTL freeze | 230.364 x 287.820 um, 54.2% utilization routed (cells, taps, macros) | sign-off placement |
+| routing | no overflow, no DRC marker | no overflow; router and trace clean; 142 DRC deck markers in 2 rules | sign-off routing and drc |
+| electrical | Liberty's slew and capacitance limits | `scan_en` unbuffered, 500.7 ns slew on 10,163 pins | sign-off, final database |
+| static IR drop | at most 3% per rail | VDD 4.35%, VSS 4.49% at 52.7 mW | partial sign-off run on the final database after the net rename |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL | sign-off, final database |
 
 ## Status
 
@@ -52,26 +53,38 @@ core four rows inside it.
 
 Closed: the specification and interface description, the bit-exact
 reference model and its twelve cases, the full RTL at 12 register-file
-entries, the self-checking bench (all twelve runs pass, with the throughput
-figures above), mutants (29 of 30 caught) and coverage (99.4% of lines, 98.4%
-of branches) in CI, the constraints of both modes, and the flow through the
-clock tree and global routing on the frozen outline with the clock targets
-met at the tree stage. The own checks for four-state reset behaviour, scan
-shift through all eight chains and the SLVT share pass on the placed design
-in CI, and each fails on its bad input.
+entries, the self-checking bench (all runs pass, with the throughput figures
+above), mutants (96.7%) and coverage (99.4% of lines, 98.4% of branches) in
+CI, the constraints of both modes, and the flow through detailed routing,
+the final database and GDS: the router converged to no violation, and the
+sign-off command's routing, LVS, grid, placement and macro checks pass on the
+routed block. `make signoff` has run end to end on it, and `runs/signoff.csv`
+holds its figures. The clock targets of the specification (insertion, skew,
+port registers) are met on the final database with extracted parasitics.
 
-Open (each stands in `signoff/pending` where it is a sign-off miss):
+Open (each stands in `signoff/pending`, with its figure and cause):
 
-- Detailed routing has not finished. Its first iteration left 22,784
-  violations, mostly on M2, and the pass was stopped in the second. The
-  global-route hook now keeps more M2 and M3 tracks free, which at global
-  route moved wire to M4 and M5 and gave setup +1.2 ps, but detailed routing
-  has not yet run with it. The final
-  database, GDS, hand-off views, the sign-off command's full run, IR drop and
-  the own checks on the routed block are therefore not done, and `make
-  signoff` has not run end to end.
-- Setup at global route was -12.0 ps on three register-file entries in the
-  first full pass, before detailed routing.
+- The tree's skew buffers and their nets share names, so the netlist written
+  from the final database did not read in Verilog, which stopped rtl,
+  structure, crossings, equiv, the final gate-level simulation, power, IR and
+  the own scan check, and left 722 nets without parasitics. The final stage
+  now renames such nets; on the renamed database equiv, crossings,
+  structure, gatesim, parasitics, power and the scan shift pass (partial
+  run in the run record), but rtl finds 151 of 9,705 registers that do not
+  match the RTL (cause not yet read), and IR drop is 4.35% on VDD and 4.49%
+  on VSS against 3%, worst at the east line memories.
+- `scan_en` reaches every scan flop from its port without a buffer, because
+  the functional SDC holds it by case analysis. The ECO stage (`make eco`)
+  adds a buffer and a tree, but its incremental detailed route has not yet
+  been shown to work, so the final database does not use it.
+- Setup misses by 5.3 ps at SS on 7 register-file endpoints; hold in the
+  shift mode misses by 32.4 ps on port inputs (`rst_core_n`, `scan_in`),
+  which the flow's functional SDC does not time.
+- Clock slew at TT (125.8 ps against 60 ps) on 222 clock pins; the flow
+  loads only SS and FF.
+- The drc deck marks 116 places of M6.W.2 and 26 of V7.M7.EN.1.
+- Detailed routing takes 1 h 55 min with 14 threads, and the stock antenna
+  check after it 44 minutes on the unbuffered `scan_en`.
 - The output stall reaches every stage clock gate of the warp. The flow
   closes it with an enable buffer for each cluster of gate copies and by
   keeping the stall flop early in the tree. A registered copy of the stall
@@ -106,7 +119,7 @@ Other targets:
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make check-cases` | fails if the committed cases differ from the model's |
 | `make model-test` | hand-worked cases of the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | flow stages, each saved as a database and redone only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final` | flow stages, each saved as a database and redone only when its inputs' content changes; `eco` times the routed block on extracted parasitics and repairs and reroutes incrementally only where setup or hold misses its margin |
 | `make signoff` | every stage from a clean checkout, the full sign-off run, then the project's own checks |
 | `make views` | hand-off views under `build/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
 | `make picture` | `runs/routed.png` from the final GDS |
