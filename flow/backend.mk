@@ -1,7 +1,7 @@
 # CLOCK TREE
 # The clock cells are SLVT: an LVT tree with its trunk gave a mean insertion of about 400 ps at SS,
 # over the 350 ps of the specification, and SLVT brings it near 335 ps for under 1,000 cells.
-export VSE_FUNC_SDC = $(VSE_FLOW)/vse_func.sdc
+export VSE_FLOW_SDC = $(VSE_FLOW)/vse_flow.sdc
 export VSE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 # Trunk buffers stand about this many um apart.
 export VSE_TRUNK_STEP = 120

@@ -15,8 +15,8 @@ VSE_RTL ?= $(sort $(wildcard $(VSE_ROOT)/rtl/*.sv))
 endif
 export VERILOG_FILES = $(VSE_RTL)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(VSE_FLOW)/vse_func.sdc
-export VSE_SDC = $(VSE_FLOW)/vse_func.sdc
+# The flow's constraints are the functional mode's with the scan pins free and the shift mode's hold.
+export SDC_FILE = $(VSE_FLOW)/vse_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # MACROS
@@ -31,6 +31,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical views serve only the clock report, since the clock slew limit is judged at TT.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS
@@ -42,10 +44,10 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_CANONICALIZE_TCL = $(VSE_FLOW)/synth_keep.tcl
 
 # FLOORPLAN
-# The RTL is frozen, so the outline comes from 52% utilization of the synthesised netlist, macros
-# included, at 4:5, taller than wide. VSE_OUTLINE_WIDTH served before the freeze.
-export VSE_OUTLINE_WIDTH ?= 224
-export VSE_UTILIZATION ?= 52
+# The outline was frozen with the RTL at 52% utilization of the frozen netlist, macros included, at
+# 4:5, taller than wide. The floorplan check holds the die to these numbers.
+export VSE_DIE_WIDTH = 230.364
+export VSE_DIE_HEIGHT = 287.820
 export VSE_REGISTER_FILE_DENSITY ?= 0.40
 export PRE_FLOORPLAN_TCL = $(VSE_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(VSE_FLOW)/floorplan.tcl

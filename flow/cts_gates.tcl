@@ -62,8 +62,10 @@ foreach gate $gates {
     lappend sinks [list $iterm $x $y]
   }
   set clusters [split_sinks $sinks $::env(VSE_GATE_SINKS) [expr {$::env(VSE_GATE_SPAN) * $dbu}]]
-  if {[llength $clusters] == 1} continue
+  # Global placement leaves a gate near its enable logic, up to 80 um from its flops, and the clock
+  # edge at the far flops then broke the slew limit. Every gate moves to the centre of its flops.
   $gate setLocation {*}[centre [lindex $clusters 0]]
+  if {[llength $clusters] == 1} continue
   for {set index 1} {$index < [llength $clusters]} {incr index} {
     set cluster [lindex $clusters $index]
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]

@@ -76,7 +76,7 @@ foreach entry $macro_clock_pins {
     }
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(VSE_MACRO_CLOCK_BUFFER)] \
-    "[[$iterm getInst] getName]_clock"]
+    "[[$iterm getInst] getName]_clock_buffer"]
   set net [odb::dbNet_create $block "[[$iterm getInst] getName]_clock"]
   foreach pin [$buffer getITerms] {
     if {[$pin isOutputSignal]} {
@@ -278,7 +278,7 @@ for {set round 1} {$round <= 5} {incr round} {
     set target [net_target $net $pins]
     if {[mean_arrival $pins] > $target - $window || [dict exists $blocked $net]} continue
     set buffer [insert_buffer -buffer_cell $::env(VSE_SKEW_BUFFER) -net $net -load_pins [dict keys $pins] \
-      -location [pin_centre $pins] -buffer_name clk_delay -net_name clk_delay]
+      -location [pin_centre $pins] -buffer_name clk_delay -net_name clk_delay_net]
     set output [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
     dict set added $output [list [get_full_name $buffer] $net]
   }
@@ -298,7 +298,7 @@ puts "CTS: $delays delay buffers in the tree"
 # CONSTRAINTS
 # The port budgets count from the mean arrival of the built tree, so the SDC is read again now.
 set ::clock_tree_built 1
-read_sdc $::env(VSE_FUNC_SDC)
+read_sdc $::env(VSE_FLOW_SDC)
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -4,10 +4,10 @@
 # route then reports them as violations), and times each corner on it.
 # Where setup or hold misses its margin, it repairs timing, places only the new and resized cells,
 # unroutes the nets whose pins changed, and routes them again incrementally. The result is written as
-# 5_eco.odb beside the route stage's database.
+# 5_eco.odb, which the final stage reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_1_grt.sdc
 source [file join $::env(VSE_FLOW) layer_rc.tcl]
 set_propagated_clock [all_clocks]
 
@@ -40,22 +40,8 @@ set hold_slack [worst_slack -min]
 set needs_setup [expr {$setup_slack < $setup_margin}]
 set needs_hold [expr {$hold_slack < $hold_margin}]
 
-# HELD INPUTS
-# The functional SDC holds scan_en and scan_mode by case analysis, so neither the stock port buffering
-# nor repair_design touches their nets, and scan_en reached every scan flop straight from its port.
-# Each such port gets a buffer, and its net a tree, with the case analysis lifted for the repair.
-set held_ports {}
-foreach name $::env(VSE_ECO_HELD_PORTS) {
-  set iterms [[[$block findBTerm $name] getNet] getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  lappend held_ports $name
-  puts "ECO: input $name drives [llength $iterms] pins without a buffer"
-}
-
-if {!$needs_setup && !$needs_hold && [llength $held_ports] == 0} {
-  puts "ECO: both corners meet their margins and every input is buffered; the routed database is kept unchanged"
+if {!$needs_setup && !$needs_hold} {
+  puts "ECO: both corners meet their margins; the routed database is kept unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
   exit
@@ -87,37 +73,6 @@ set pins_before [net_pins]
 set masters_before [inst_masters]
 
 global_route -start_incremental
-if {[llength $held_ports] > 0} {
-  # insert_buffer stops in the placer's legality check on a routed database (SIGFPE), so the buffer
-  # is made in the database, beside the port, and takes over every load of the port's net.
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer_master [[ord::get_db] findMaster $::env(VSE_ECO_PORT_BUFFER)]
-  foreach name $held_ports {
-    set port_net [[$block findBTerm $name] getNet]
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_input_buffer]
-    set buffered [odb::dbNet_create $block ${name}_buffered]
-    foreach iterm [$port_net getITerms] {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
-    foreach mterm [$buffer_master getMTerms] {
-      switch [$mterm getIoType] {
-        INPUT { [$buffer findITerm [$mterm getName]] connect $port_net }
-        OUTPUT { [$buffer findITerm [$mterm getName]] connect $buffered }
-      }
-    }
-    set box [[$block findBTerm $name] getBBox]
-    set core [$block getCoreArea]
-    set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  unset_case_analysis [get_ports $held_ports]
-  repair_design -verbose
-  # The functional SDC holds both at 0.
-  set_case_analysis 0 [get_ports $held_ports]
-}
 if {$needs_hold} {
   repair_timing -hold -hold_margin $hold_margin -skip_vt_swap -skip_crit_vt_swap -verbose
 }

@@ -11,22 +11,3 @@ if {[info commands ::read_spef_once] eq ""} {
     }
   }
 }
-
-# NAMES
-# The tree's skew buffers and their nets were both named clk_delay<N> by insert_buffer, which the
-# database allows, but a Verilog module has one scope for both, so the final netlist could not be read.
-# A net that has an instance's name takes the suffix _net before the netlist and the SPEF are written.
-set renamed 0
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set net [$block findNet [$inst getName]]
-  if {$net ne "NULL"} {
-    set name "[$net getName]_net"
-    while {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
-      append name _
-    }
-    $net rename $name
-    incr renamed
-  }
-}
-puts "FINAL: $renamed nets renamed that had an instance's name"

@@ -4,7 +4,7 @@ FLOW_BUILD := build/flow
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/vse/base
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/vse/base
-FLOW_THREADS := 8
+FLOW_THREADS := 12
 
 # The platform overwrites DONT_USE_CELLS from the design configuration, so the list goes on the command line.
 # DFFHQx4 has no scan twin. Buffers and inverters stay out of SLVT, which keeps SLVT within its share.
@@ -26,7 +26,7 @@ FLOW_TOOLS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/nul
 FLOW_SOURCES := $(or $(VSE_RTL),$(wildcard rtl/*.sv rtl/*.svh rtl/*.v)) $(wildcard design.json)
 FLOW_COMMON := flow/config.mk
 
-SYNTH_HASH := $(call text_hash,$(FLOW_TOOLS) $(FLOW_DONT_USE) $(call flow_hash,$(FLOW_SOURCES) $(FLOW_COMMON) flow/vse_func.sdc flow/synth_keep.tcl))
+SYNTH_HASH := $(call text_hash,$(FLOW_TOOLS) $(FLOW_DONT_USE) $(call flow_hash,$(FLOW_SOURCES) $(FLOW_COMMON) flow/vse_func.sdc flow/vse_flow.sdc flow/synth_keep.tcl))
 FLOORPLAN_HASH := $(call text_hash,$(SYNTH_HASH) $(call flow_hash,flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/supply_pins.tcl))
 GLOBAL_PLACE_HASH := $(call text_hash,$(FLOORPLAN_HASH) $(call flow_hash,flow/scan_stitch.tcl))
 PLACE_HASH := $(call text_hash,$(GLOBAL_PLACE_HASH) $(call flow_hash,flow/place_repair.tcl flow/region_members.tcl))

@@ -97,16 +97,19 @@ proc worst {args} {
   if {![llength $paths]} {
     return "none"
   }
-  return [format "%.1f ps" [sta::time_sta_ui [[lindex $paths 0] slack]]]
+  set path [lindex $paths 0]
+  return [format "%.1f ps from %s" [get_property $path slack] [get_full_name [get_property $path startpoint]]]
 }
-set loop_slack [worst -from $register_flops -to $register_flops]
-note "register file loop     $loop_slack (slow, entry to entry)"
-note "into the register file [worst -to $register_flops] (slow)"
+# The single-cycle update starts at the splat's tap select and data registers, so the loop counts
+# every path that ends in the register file, wherever it starts.
+set loop_slack [worst -to $register_flops]
+note "register file loop     $loop_slack (slow, every path that ends in the register file)"
+note "entry to entry         [worst -from $register_flops -to $register_flops] (slow)"
 note "out of it              [worst -from $register_flops] (slow)"
 close $report
 
 report_checks -path_delay max -corner slow -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1
-report_checks -path_delay max -corner slow -from $register_flops -to $register_flops -format full -fields {fanout} -digits 1
+report_checks -path_delay max -corner slow -to $register_flops -format full -fields {fanout} -digits 1
 
 # VERDICT
 if {[info exists ::env(VSE_REPORT_STRICT)] && $::env(VSE_REPORT_STRICT) eq "1"} {

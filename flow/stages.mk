@@ -12,13 +12,9 @@ ROUTE_HASH := $(call text_hash,$(GLOBAL_ROUTE_HASH) $(call flow_hash,flow/route_
 # The ECO's margins (ps) over the extracted slack of each corner, below which it repairs.
 VSE_ECO_SETUP_MARGIN ?= 5
 VSE_ECO_HOLD_MARGIN ?= 5
-# Inputs that the functional SDC holds by case analysis, which the stock flow leaves unbuffered, and the
-# cell of their input buffer.
-VSE_ECO_HELD_PORTS := scan_en scan_mode
-VSE_ECO_PORT_BUFFER := BUFx4f_ASAP7_75t_R
-ECO_HASH := $(call text_hash,$(ROUTE_HASH) $(VSE_ECO_SETUP_MARGIN) $(VSE_ECO_HOLD_MARGIN) $(VSE_ECO_HELD_PORTS) \
-  $(VSE_ECO_PORT_BUFFER) $(call flow_hash,flow/eco_extract.tcl flow/eco.tcl flow/layer_rc.tcl))
-FINAL_HASH := $(call text_hash,$(ROUTE_HASH) $(call flow_hash,flow/final_spef.tcl flow/layer_rc.tcl))
+ECO_HASH := $(call text_hash,$(ROUTE_HASH) $(VSE_ECO_SETUP_MARGIN) $(VSE_ECO_HOLD_MARGIN) \
+  $(call flow_hash,flow/eco_extract.tcl flow/eco.tcl flow/layer_rc.tcl))
+FINAL_HASH := $(call text_hash,$(ECO_HASH) $(call flow_hash,flow/final_spef.tcl flow/layer_rc.tcl))
 VIEWS_HASH := $(call text_hash,$(FINAL_HASH) $(call flow_hash,flow/final_views.tcl))
 
 CTS_STAMP := $(FLOW_STAMPS)/cts.$(CTS_HASH)
@@ -56,35 +52,35 @@ $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(FINAL_STAMP): | $(ROUTE_STAMP)
+$(FINAL_STAMP): | $(ECO_STAMP)
 	rm -f $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
 	$(ORFS) do-finish do-gds
 	$(call clock_report,6_final,$(abspath $(FLOW_RESULTS)/6_final.spef))
 	touch $@
 
 # ECO
-# Timing repair on the extracted, routed database, a tree for the inputs that case analysis holds, and
-# incremental routing of what changed. It writes 5_eco.odb and .sdc beside the route stage's database
-# and is not yet part of the chain to the final database. Its first runs extracted in the session that
-# routes, which drops the router's patches, and the incremental route then reported over a million
-# violations on nets that it did not touch (run record "Routed block and the first whole sign-off run");
-# extraction now runs in a session of its own.
+# Timing repair on the extracted, routed database and incremental routing of what changed. It reads the
+# filled database of the route stage and writes 5_eco.odb, which the final stage takes as 5_route.odb.
+# Extraction runs in a session of its own, because extract_parasitics drops the router's patches from
+# the database in memory, and the incremental route then reported over a million violations on nets
+# that it did not touch (run record "Routed block and the first whole sign-off run").
 $(ECO_STAMP): | $(ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/eco.*
+	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
 	rm -f $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_eco.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  VSE_ECO_SETUP_MARGIN=$(VSE_ECO_SETUP_MARGIN) VSE_ECO_HOLD_MARGIN=$(VSE_ECO_HOLD_MARGIN) \
-	  VSE_ECO_HELD_PORTS='$(VSE_ECO_HELD_PORTS)' VSE_ECO_PORT_BUFFER=$(VSE_ECO_PORT_BUFFER) > /dev/null
+	  VSE_ECO_SETUP_MARGIN=$(VSE_ECO_SETUP_MARGIN) VSE_ECO_HOLD_MARGIN=$(VSE_ECO_HOLD_MARGIN) > /dev/null
 	test -s $(FLOW_RESULTS)/5_eco.odb && test -s $(FLOW_RESULTS)/5_eco.sdc
 	grep '^ECO:' $(FLOW_LOGS)/5_4_eco.log
+	cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	touch $@
 
 # CLOCK REPORT
 # One session a corner, each with only that corner loaded, as sign-off times them. The arguments are the
 # stage and, once routed, its SPEF.
 define clock_report
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_$(1)_$$corner \
 	    CORNERS=$$corner VSE_CLOCK_DB=$(abspath $(FLOW_RESULTS)/$(1).odb) VSE_CLOCK_SDC=$(abspath $(FLOW_RESULTS)/$(1).sdc) \
 	    VSE_CLOCK_SPEF=$(2) VSE_CLOCK_REPORT=$(abspath $(FLOW_BUILD)/clock_$(1)_$$corner.txt) > /dev/null || exit 1; \

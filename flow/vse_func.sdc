@@ -57,8 +57,12 @@ set_output_delay {*}$outside -min 0 $status_outputs
 # rst_core_n feeds only the reset synchroniser, and the test pins are quiet in functional mode.
 # Each is held to one period from the pin, whatever the clock latency, and has no hold check.
 set_max_delay -ignore_clock_latency 941 -from $asynchronous_inputs
-# Hold is not checked on an asynchronous input.
-set_false_path -hold -from $asynchronous_inputs
+# Hold is not checked on an asynchronous input. The flow's own constraints time hold from rst_core_n
+# and scan_in as the shift mode does, so they leave that path out.
+set_false_path -hold -from [get_ports {scan_en scan_mode}]
+if {![info exists ::vse_shift_hold] || !$::vse_shift_hold} {
+  set_false_path -hold -from [get_ports {rst_core_n scan_in[*]}]
+}
 # scan_out only changes in shift mode, so in functional mode it gets the same bound as the test inputs.
 set_max_delay -ignore_clock_latency 941 -to [get_ports {scan_out[*]}]
 # Hold is not checked on scan_out in functional mode.

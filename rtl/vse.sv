@@ -262,13 +262,14 @@ module vse #(
   );
 
   // SPLAT AND REGISTER FILE
+  logic                       slot_enable;
   logic                       slot_drain;
   logic [ACCUM_ENTRIES-1:0]   slot_drain_entry;
   logic                       slot_drain_valid;
   logic [10:0]                slot_drain_pos;
   logic                       slot_drain_last;
   logic [3:0]                 slot_tap_write;
-  logic [4*ACCUM_ENTRIES-1:0] slot_tap_entry;
+  logic [4*ACCUM_ENTRIES-1:0] tap_select;
   logic [3:0]                 slot_tap_empty;
   logic [167:0]               slot_tap_product;
   logic [15:0]                slot_tap_weight;
@@ -296,13 +297,14 @@ module vse #(
     .warp_depth       (warp_depth),
     .warp_x2q         (warp_x2q),
     .warp_off_line    (warp_off_line),
+    .slot_enable      (slot_enable),
     .slot_drain       (slot_drain),
     .slot_drain_entry (slot_drain_entry),
     .slot_drain_valid (slot_drain_valid),
     .slot_drain_pos   (slot_drain_pos),
     .slot_drain_last  (slot_drain_last),
     .slot_tap_write   (slot_tap_write),
-    .slot_tap_entry   (slot_tap_entry),
+    .tap_select       (tap_select),
     .slot_tap_empty   (slot_tap_empty),
     .slot_tap_product (slot_tap_product),
     .slot_tap_weight  (slot_tap_weight),
@@ -331,13 +333,14 @@ module vse #(
     .reset            (reset),
     .scan_en          (scan_en),
     .stall            (stall),
+    .slot_enable      (slot_enable),
     .slot_drain       (slot_drain),
     .slot_drain_entry (slot_drain_entry),
     .slot_drain_valid (slot_drain_valid),
     .slot_drain_pos   (slot_drain_pos),
     .slot_drain_last  (slot_drain_last),
     .slot_tap_write   (slot_tap_write),
-    .slot_tap_entry   (slot_tap_entry),
+    .tap_select       (tap_select),
     .slot_tap_empty   (slot_tap_empty),
     .slot_tap_product (slot_tap_product),
     .slot_tap_weight  (slot_tap_weight),

@@ -7,13 +7,14 @@ module vse_accum_rf #(
   input  logic                       scan_en,
   input  logic                       stall,
 
+  input  logic                       slot_enable,
   input  logic                       slot_drain,
   input  logic [ACCUM_ENTRIES-1:0]   slot_drain_entry,
   input  logic                       slot_drain_valid,
   input  logic [10:0]                slot_drain_pos,
   input  logic                       slot_drain_last,
   input  logic [3:0]                 slot_tap_write,
-  input  logic [4*ACCUM_ENTRIES-1:0] slot_tap_entry,
+  input  logic [4*ACCUM_ENTRIES-1:0] tap_select,
   input  logic [3:0]                 slot_tap_empty,
   input  logic [167:0]               slot_tap_product,
   input  logic [15:0]                slot_tap_weight,
@@ -36,13 +37,36 @@ module vse_accum_rf #(
   // Entry e holds {depth, weight sum, blue, green, red} at [64e+63:64e]
   logic [64*ENTRIES-1:0] entries;
 
+  // SELECT REGISTERS
+
+  // The splat's slot register for the tap entries is held here in two copies.
+  // The read copy drives the lanes' read multiplexers and the write copy the
+  // entries' write enables, so that each can be placed by its loads. keep
+  // stops synthesis from merging them. Both load on the slot register's
+  // enable, because a stalled slot writes its held entries once released.
+  logic select_clock;
+  logic [4*ENTRIES-1:0] read_select;
+  logic [4*ENTRIES-1:0] write_select;
+
+  vse_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (slot_enable),
+    .test_enable (scan_en),
+    .gated_clk   (select_clock)
+  );
+
+  (* keep *) always_ff @(posedge select_clock) begin
+    read_select <= tap_select;
+    write_select <= tap_select;
+  end
+
   // LANES
 
   logic [63:0] lane_result [4];
 
   vse_accum_lane #(.ACCUM_ENTRIES(ENTRIES)) u_lane0 (
     .entries      (entries),
-    .select       (slot_tap_entry[0*ENTRIES +: ENTRIES]),
+    .select       (read_select[0*ENTRIES +: ENTRIES]),
     .force_empty  (slot_tap_empty[0]),
     .product      (slot_tap_product[0*42 +: 42]),
     .weight       (slot_tap_weight[0*4 +: 4]),
@@ -55,7 +79,7 @@ module vse_accum_rf #(
 
   vse_accum_lane #(.ACCUM_ENTRIES(ENTRIES)) u_lane1 (
     .entries      (entries),
-    .select       (slot_tap_entry[1*ENTRIES +: ENTRIES]),
+    .select       (read_select[1*ENTRIES +: ENTRIES]),
     .force_empty  (slot_tap_empty[1]),
     .product      (slot_tap_product[1*42 +: 42]),
     .weight       (slot_tap_weight[1*4 +: 4]),
@@ -68,7 +92,7 @@ module vse_accum_rf #(
 
   vse_accum_lane #(.ACCUM_ENTRIES(ENTRIES)) u_lane2 (
     .entries      (entries),
-    .select       (slot_tap_entry[2*ENTRIES +: ENTRIES]),
+    .select       (read_select[2*ENTRIES +: ENTRIES]),
     .force_empty  (slot_tap_empty[2]),
     .product      (slot_tap_product[2*42 +: 42]),
     .weight       (slot_tap_weight[2*4 +: 4]),
@@ -81,7 +105,7 @@ module vse_accum_rf #(
 
   vse_accum_lane #(.ACCUM_ENTRIES(ENTRIES)) u_lane3 (
     .entries      (entries),
-    .select       (slot_tap_entry[3*ENTRIES +: ENTRIES]),
+    .select       (read_select[3*ENTRIES +: ENTRIES]),
     .force_empty  (slot_tap_empty[3]),
     .product      (slot_tap_product[3*42 +: 42]),
     .weight       (slot_tap_weight[3*4 +: 4]),
@@ -110,7 +134,7 @@ module vse_accum_rf #(
     logic [63:0] entry_next;
 
     for (genvar k = 0; k < 4; k++) begin : g_lane_select
-      assign lane_select[k] = lane_enable[k] & slot_tap_entry[k*ENTRIES + e];
+      assign lane_select[k] = lane_enable[k] & write_select[k*ENTRIES + e];
     end
 
     assign clear = (clear_enable & slot_drain_entry[e]) | reset;

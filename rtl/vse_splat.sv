@@ -21,13 +21,14 @@ module vse_splat #(
   input  logic [15:0]                warp_x2q,
   input  logic                       warp_off_line,
 
+  output logic                       slot_enable,       // clock enable of the slot register
   output logic                       slot_drain,        // clear the drain entry
   output logic [ACCUM_ENTRIES-1:0]   slot_drain_entry,
   output logic                       slot_drain_valid,  // drained position is in the line
   output logic [10:0]                slot_drain_pos,
   output logic                       slot_drain_last,
   output logic [3:0]                 slot_tap_write,
-  output logic [4*ACCUM_ENTRIES-1:0] slot_tap_entry,
+  output logic [4*ACCUM_ENTRIES-1:0] tap_select,        // next tap entries, registered in the register file
   output logic [3:0]                 slot_tap_empty,    // tap on the entry drained in this slot
   output logic [167:0]               slot_tap_product,
   output logic [15:0]                slot_tap_weight,
@@ -222,9 +223,8 @@ module vse_splat #(
   // Tap entries
   // A tap is written only with an offset from 0 to N, so the running index of
   // next_drain moved by that offset wraps at most once. Each tap decodes its
-  // own entry, which keeps the fanout of every select flop to one lane.
-  logic [4*ENTRIES-1:0] tap_select;
-
+  // own entry, which keeps the fanout of every select flop to one lane. The
+  // select flops sit in the register file, next to their loads.
   for (genvar k = 0; k < 4; k++) begin : g_tap_entry
     logic [7:0]            entry_sum;
     logic [INDEX_BITS-1:0] entry_wrapped;
@@ -260,9 +260,11 @@ module vse_splat #(
 
   logic slot_clock;
 
+  assign slot_enable = (~stall & (drains | step_valid | slot_drain | (|slot_tap_write))) | reset;
+
   vse_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      ((~stall & (drains | step_valid | slot_drain | (|slot_tap_write))) | reset),
+    .enable      (slot_enable),
     .test_enable (scan_en),
     .gated_clk   (slot_clock)
   );
@@ -280,7 +282,6 @@ module vse_splat #(
     slot_drain_entry <= drain_select;
     slot_drain_pos <= next_drain[10:0];
     slot_drain_last <= next_drain[10:0] == last_position;
-    slot_tap_entry <= tap_select;
     slot_tap_empty <= tap_empty;
     slot_tap_product <= tap_product;
     slot_tap_weight <= step_weight;

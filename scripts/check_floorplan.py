@@ -14,6 +14,7 @@ MEMORY_CHANNEL_UM = 30.0
 CHANNEL_TOLERANCE_UM = 0.2
 # Set at RTL freeze by 52% utilization of the synthesised netlist, macros included
 FROZEN_DIE = (230.364, 287.820)
+FROZEN_DIE_AREA = (66303.0, 66304.0)
 MAX_PLACED_UTILISATION = 0.75       # taps, repair and the clock tree still come on top
 FLUSH_UM = 2.2                      # a macro this close to an edge leaves no row beside it
 CHAIN_COUNT = 8
@@ -74,12 +75,14 @@ def check_outline(block, settings, check):
     row_height = microns(block, block.getRows()[0].getSite().getHeight())
     check.expect(abs(height - width * 1.25) <= row_height + 1e-6,
                  f"outline {width:.2f} x {height:.2f} um is not 4:5")
-    if not settings.get("VSE_UTILIZATION"):
-        target = float(settings.get("VSE_OUTLINE_WIDTH", "224"))
-        check.expect(abs(width - target) < 0.1, f"die width {width:.2f} um, the settings give {target}")
-    else:
-        check.expect(abs(width - FROZEN_DIE[0]) < 0.01 and abs(height - FROZEN_DIE[1]) < 0.01,
-                     f"die {width:.3f} x {height:.3f} um is not the frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
+    settings_die = (float(settings.get("VSE_DIE_WIDTH", "0")), float(settings.get("VSE_DIE_HEIGHT", "0")))
+    check.expect(settings_die == FROZEN_DIE,
+                 f"the settings give a die of {settings_die[0]} x {settings_die[1]} um, not the frozen "
+                 f"{FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
+    check.expect(abs(width - FROZEN_DIE[0]) < 0.001 and abs(height - FROZEN_DIE[1]) < 0.001,
+                 f"die {width:.3f} x {height:.3f} um is not the frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
+    check.expect(FROZEN_DIE_AREA[0] <= width * height <= FROZEN_DIE_AREA[1],
+                 f"die area {width * height:.1f} um2 is outside {FROZEN_DIE_AREA[0]:.0f} to {FROZEN_DIE_AREA[1]:.0f} um2")
 
     cell_area = macro_area = 0.0
     for inst in block.getInsts():

@@ -59,7 +59,7 @@ check-vt-bad:
 # Insertion, skew and the port registers' offset on the routed block, one corner a session.
 check-clock:
 	mkdir -p $(CHECKS_BUILD)
-	status=0; for corner in slow fast; do \
+	status=0; for corner in slow fast typical; do \
 	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=check_clock_$$corner \
 	    CORNERS=$$corner VSE_CLOCK_STRICT=1 VSE_CLOCK_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
 	    VSE_CLOCK_SDC=$(abspath $(FLOW_RESULTS)/6_final.sdc) VSE_CLOCK_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \

@@ -21,6 +21,7 @@ set corner [lindex $::env(CORNERS) 0]
 set insertion_limit 350.0
 set skew_limit 80.0
 set port_limit 25.0
+set slew_limit 60.0
 
 # ARRIVALS
 # A pin's arrival is midway between its early and late arrival of the rising edge.
@@ -64,6 +65,22 @@ foreach port [get_ports {s_axis_* m_axis_* status_*}] {
   }
 }
 
+# CLOCK SLEW
+# Every register and clock gate clock pin. The limit holds at the typical corner alone.
+set clock_sinks [concat [all_registers -edge_triggered -clock_pins] \
+  [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
+set worst_slew 0.0
+set worst_slew_pin ""
+set slew_over 0
+foreach pin $clock_sinks {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+  if {$slew > $slew_limit} { incr slew_over }
+}
+
 # REPORT
 set report [open $::env(VSE_CLOCK_REPORT) w]
 proc note {text} {
@@ -85,6 +102,9 @@ note [format "latest arrival             %.1f ps" $latest]
 note [format "skew, flops and macros     %.1f ps, %s the limit of %.0f ps" $skew [verdict $skew $skew_limit] $skew_limit]
 note [format "skew, flops alone          %.1f ps" \
   [expr {[tcl::mathfunc::max {*}$flop_times] - [tcl::mathfunc::min {*}$flop_times]}]]
+note [format "clock slew                 %.1f ps at %s, %d of %d clock pins over %.0f ps%s" $worst_slew \
+  $worst_slew_pin $slew_over [llength $clock_sinks] $slew_limit \
+  [expr {$corner eq "typical" ? ", [verdict $worst_slew $slew_limit] the limit" : " (the limit holds at TT)"}]]
 note ""
 note "Macro clock pins"
 note ""
@@ -122,6 +142,7 @@ set misses {}
 if {$mean > $insertion_limit} { lappend misses insertion }
 if {$skew > $skew_limit} { lappend misses skew }
 if {$worst > $port_limit} { lappend misses "port offset" }
+if {$corner eq "typical" && $worst_slew > $slew_limit} { lappend misses "clock slew" }
 if {[info exists ::env(VSE_CLOCK_STRICT)] && $::env(VSE_CLOCK_STRICT) eq "1"} {
   if {[llength $misses]} {
     puts "CLOCK FAIL: $corner corner misses [join $misses {, }]"

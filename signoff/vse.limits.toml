@@ -77,4 +77,9 @@ min = 1000
 
 [[goal]]
 figure = "bench_line_cycles"         # six passes of a 1920-pixel line within 1.0625 GHz / (60 x 1080)
-max = 16397
+max = 16396                          # 16,396.6 cycles a source line, so 16,396 whole cycles
+
+[[goal]]
+figure = "die_area_um2"              # frozen outline: 230.364 x 287.820 um, 4:5 at 52% utilization of the frozen netlist
+min = 66303
+max = 66304
