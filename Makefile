@@ -8,14 +8,20 @@ include flow/flow.mk
 -include flow/stages.mk
 include scripts/checks.mk
 
-.PHONY: ci front-end bench mutants coverage early signoff own-checks
+.PHONY: ci ci-placed-checks front-end bench mutants coverage early signoff own-checks
 
 # CI
 # Front-end checks with mutants and coverage, the flow through global placement with its constraint, supply,
 # floorplan and scan checks, the early sign-off on the placed database, and the own checks that
 # need no routed layout, each also on its bad input.
+# .ci/run makes it with four jobs, so the front-end checks run beside the flow, and the checks of the
+# placed database beside each other.
 ci: front-end flow-ci early check-floorplan-bad check-cases model-test check-four-state check-four-state-bad \
-  check-vt check-vt-bad check-scan check-scan-bad
+  ci-placed-checks
+
+# The scan and threshold-voltage checks read the placed database, which must exist before they start.
+ci-placed-checks: $(PLACED_ODB)
+	$(MAKE) check-vt check-vt-bad check-scan check-scan-bad CHECKS_DB=$(FLOW_CI_DB)
 
 front-end:
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/front_end
