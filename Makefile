@@ -17,7 +17,7 @@ include scripts/checks.mk
 # .ci/run makes it with four jobs, so the front-end checks run beside the flow, and the checks of the
 # placed database beside each other.
 ci: front-end flow-ci early check-floorplan-bad check-cases model-test check-four-state check-four-state-bad \
-  ci-placed-checks
+  check-workload check-workload-bad ci-placed-checks
 
 # The scan and threshold-voltage checks read the placed database, which must exist before they start.
 ci-placed-checks: $(PLACED_ODB)
@@ -42,7 +42,7 @@ early: $(PLACED_ODB) macro-liberty
 # Every stage from the committed files, the sign-off command, then the project's own checks. Each runs
 # even when another fails, and the target fails if any did. There is no flat timing check across a
 # hierarchy, because the block is one flat netlist.
-own-checks: check-four-state check-scan check-vt check-floorplan-final check-clock check-register-file \
+own-checks: check-four-state check-workload check-scan check-vt check-floorplan-final check-clock check-register-file \
   check-power-sources
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.

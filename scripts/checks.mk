@@ -10,7 +10,7 @@ CHECKS_DB ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb $(CHECKS_RESUL
   $(CHECKS_RESULTS)/3_3_place_gp.odb) $(CHECKS_RESULTS)/6_final.odb)
 
 .PHONY: check-four-state check-four-state-bad check-scan check-scan-bad check-vt check-vt-bad check-clock \
-  check-register-file
+  check-register-file check-workload check-workload-bad
 
 # FOUR-STATE RESET
 check-four-state:
@@ -73,3 +73,17 @@ check-register-file:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report.tcl) RUN_LOG_NAME_STEM=check_register_file \
 	  VSE_REPORT_STAGE=6_final VSE_REPORT_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
 	  VSE_REPORT_STRICT=1 VSE_REPORT=$(abspath $(CHECKS_BUILD)/register_file.txt)
+
+# WORKLOAD REGISTER-FILE FIGURES
+check-workload:
+	$(PYTHON) scripts/workload_figures.py --out $(CHECKS_BUILD)/workload
+
+# The bad case is a copy of the RTL in which the register file's lane_enable has another name.
+check-workload-bad:
+	rm -rf $(CHECKS_BUILD)/workload_bad
+	mkdir -p $(CHECKS_BUILD)/workload_bad
+	cp -r rtl $(CHECKS_BUILD)/workload_bad/
+	patch -s -p1 -d $(CHECKS_BUILD)/workload_bad < tests/cases/faults/lane_enable_renamed.patch
+	$(PYTHON) scripts/workload_figures.py --rtl $(CHECKS_BUILD)/workload_bad/rtl --out $(CHECKS_BUILD)/workload_bad \
+	  > $(CHECKS_BUILD)/workload_bad/check.log 2>&1; test $$? -eq 1
+	grep '^WORKLOAD FAIL: the probe did not attach to the design' $(CHECKS_BUILD)/workload_bad/check.log
