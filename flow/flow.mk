@@ -10,7 +10,8 @@ FLOW_THREADS := 12
 # DFFHQx4 has no scan twin. Buffers and inverters stay out of SLVT, which keeps SLVT within its share.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS steps of one call run in order, even when this make runs with several jobs.
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) \
   NUM_CORES=$(FLOW_THREADS) \
