@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 include model/model.mk
 include flow/flow.mk
 -include flow/stages.mk
+include scripts/views.mk
 include scripts/checks.mk
 
 .PHONY: ci ci-placed-checks front-end bench mutants coverage early signoff own-checks

@@ -1,6 +1,5 @@
 # BACK-END STAGES
-# Clock tree, routing, final database and hand-off views, keyed like the stages of flow.mk.
-VIEWS_BUILD := build/views
+# Clock tree, routing, ECO and final database, keyed like the stages of flow.mk.
 MACRO_LIBERTY := build/macros
 
 # The tree builder may use the SLVT buffers that the rest of the flow leaves alone.
@@ -15,16 +14,14 @@ VSE_ECO_HOLD_MARGIN ?= 5
 ECO_HASH := $(call text_hash,$(ROUTE_HASH) $(VSE_ECO_SETUP_MARGIN) $(VSE_ECO_HOLD_MARGIN) \
   $(call flow_hash,flow/eco_extract.tcl flow/eco.tcl flow/layer_rc.tcl))
 FINAL_HASH := $(call text_hash,$(ECO_HASH) $(call flow_hash,flow/final_spef.tcl flow/layer_rc.tcl))
-VIEWS_HASH := $(call text_hash,$(FINAL_HASH) $(call flow_hash,flow/final_views.tcl))
 
 CTS_STAMP := $(FLOW_STAMPS)/cts.$(CTS_HASH)
 GLOBAL_ROUTE_STAMP := $(FLOW_STAMPS)/global_route.$(GLOBAL_ROUTE_HASH)
 ROUTE_STAMP := $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 ECO_STAMP := $(FLOW_STAMPS)/eco.$(ECO_HASH)
 FINAL_STAMP := $(FLOW_STAMPS)/final.$(FINAL_HASH)
-VIEWS_STAMP := $(FLOW_STAMPS)/views.$(VIEWS_HASH)
 
-.PHONY: cts global-route route eco final views clock-report macro-liberty power-sources check-power-sources picture \
+.PHONY: cts global-route route eco final clock-report macro-liberty power-sources check-power-sources picture \
   check-floorplan-final
 
 cts: $(CTS_STAMP)
@@ -32,28 +29,27 @@ global-route: $(GLOBAL_ROUTE_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
 final: $(FINAL_STAMP) macro-liberty
-views: $(VIEWS_STAMP)
 
 $(CTS_STAMP): | $(PLACE_STAMP)
-	rm -f $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+	rm -f $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.*
 	$(ORFS) clean_cts
 	$(ORFS) do-cts DONT_USE_CELLS='$(CTS_DONT_USE)'
 	$(call clock_report,4_cts)
 	touch $@
 
 $(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
-	rm -f $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+	rm -f $(FLOW_STAMPS)/global_route.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.*
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 	touch $@
 
 $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(FINAL_STAMP): | $(ECO_STAMP)
-	rm -f $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+	rm -f $(FLOW_STAMPS)/final.*
 	$(ORFS) do-finish do-gds
 	$(call clock_report,6_final,$(abspath $(FLOW_RESULTS)/6_final.spef))
 	touch $@
@@ -65,7 +61,7 @@ $(FINAL_STAMP): | $(ECO_STAMP)
 # the database in memory, and the incremental route then reported over a million violations on nets
 # that it did not touch (run record "Routed block and the first whole sign-off run").
 $(ECO_STAMP): | $(ROUTE_STAMP)
-	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.* $(FLOW_STAMPS)/views.*
+	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.*
 	rm -f $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_eco.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
@@ -90,22 +86,6 @@ endef
 
 clock-report: final
 	$(call clock_report,6_final,$(abspath $(FLOW_RESULTS)/6_final.spef))
-
-# VIEWS
-# GDS, abstract, netlist, parasitics and constraints of the final database, and one Liberty view a corner,
-# each written in a session with only that corner loaded.
-$(VIEWS_STAMP): | $(FINAL_STAMP)
-	rm -f $(FLOW_STAMPS)/views.*
-	rm -rf $(VIEWS_BUILD) && mkdir -p $(VIEWS_BUILD)
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/final_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VSE_VIEWS=$(abspath $(VIEWS_BUILD)) > /dev/null || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_BUILD)/vse.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_BUILD)/vse.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_BUILD)/vse.spef
-	cp flow/vse_func.sdc flow/vse_shift.sdc $(VIEWS_BUILD)/
-	touch $@
 
 # SIGN-OFF INPUTS
 # Macro Liberty without power tables, so that sign-off counts each macro at its given power alone.
