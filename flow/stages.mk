@@ -109,6 +109,5 @@ check-floorplan-final: final
 	$(CHECK_FLOORPLAN) --db $(FLOW_RESULTS)/6_final.odb --chains $(FLOW_BUILD)/scan_chains.txt
 
 # PICTURE
-# The routed block as drawn from its GDS, for the README and the run records.
 picture: final
-	klayout -zz -r scripts/gds_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=runs/routed.png -rd width=600
+	openroad -no_init -no_splash -threads 2 -python -exit scripts/layout_picture.py $(FLOW_RESULTS)/6_final.odb runs/vse.png
