@@ -6,7 +6,8 @@ plan only, working concrete cases through it by hand. A second reading of the
 plan added the cases marked R2. The specification that followed changed the
 architecture (lead steps, per-channel sampling, causal vertical filter), and
 was reviewed the same way from the requirements and the specification alone;
-those cases are marked S. Each row gives the failing case, its
+those cases are marked S. A reading of the routed block and its first whole
+sign-off run added the cases marked R3. Each row gives the failing case, its
 severity, what was changed (or why nothing was), and the bench run or flow run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -198,9 +199,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
    * - S-6
      - The line budget of 16,397 cycles is rounded up from 16,396.6.
      - low
-     - None: the limit is the specification's, and the measured figure is
-       far below it.
-     - ``workload``
+     - The limit is now the whole cycles in one source line time, 16,396.
+     - ``workload`` (``FIGURE line_cycles``)
    * - S-7
      - A matrix beat taken at the second edge after the reset pin falls could
        still write memory after the reset acts.
@@ -210,5 +210,36 @@ that covers it. Bench runs are named by their ``+test`` argument.
    * - S-8
      - Four taps written every cycle needs a splat kernel with no zero weight.
      - low
-     - The workload's kernel has none.
-     - ``workload``
+     - The workload's kernel has none. Pixels that the largest leads push past
+       a line end still write fewer than four taps, which the throughput
+       section now states.
+     - ``workload``, own workload check (short cycles counted by cause)
+   * - R3-1
+     - The register-file loop was reported entry to entry (+93.8 ps), but the
+       single-cycle update starts at the splat's tap select and tap data
+       registers, and that path missed by 5.3 ps.
+     - high
+     - The loop is every path that ends in the register file, reported with
+       its worst start point and the register file's share of the cell area.
+       The tap-entry select is registered inside the register file, in two
+       copies.
+     - own register-file check on the final database
+   * - R3-2
+     - The outline was recomputed from the netlist at every floorplan, so a
+       netlist change after freeze would move the die.
+     - medium
+     - The frozen 230.364 x 287.820 um die is written into the settings, and
+       the floorplan check holds the die and its area to it.
+     - floorplan check (CI and final database), sign-off goal ``die_area_um2``
+   * - R3-3
+     - The picture of the routed block was hard to read.
+     - low
+     - One small picture of the final database with the units coloured, the
+       macros outlined and named, and the pins visible.
+     - README picture, from the final database of the sign-off run
+   * - R3-4
+     - Detailed routing ran with 14 threads while the Makefile pinned 8.
+     - low
+     - One count, 12 threads, for every flow stage and the sign-off run; wall
+       time and peak memory of each stage are in the run table.
+     - run table

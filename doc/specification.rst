@@ -394,7 +394,9 @@ mux, depth compare, the three color adds and the weight add, the replace,
 accumulate or keep select, and the entry's write mux, all in one cycle with no
 timing exception. The entry select and the write enables come from tap and
 drain positions that are registered at the start of the cycle, and the depth
-decision only selects the data. The products are formed in the cycle before.
+decision only selects the data. The register file holds the tap-entry select in
+two copies, one for the read multiplexers and one for the write enables, so
+that both sit beside their loads. The products are formed in the cycle before.
 
 ``m_axis_tready`` is registered. The registered stall freezes the render
 pipeline one cycle later through the stage clock gates and the register-file
@@ -582,10 +584,14 @@ sustained workload reports
 - ``pixels_per_kcycle = floor(1000 * source pixels rendered / cycles with status_pass_active high)``, at least 1000;
 - ``line_cycles``, the most cycles between the first output beats of view 0's
   passes of two successive lines, on full 1920-pixel lines at the largest
-  leads (127 and -128), at most 16,397.
+  leads (127 and -128), at most 16,396.
 
 The workload's splat kernel has no zero weight in any phase, so all four taps
-of every pixel are written in every cycle. A pass takes ``W`` cycles of reads,
+of every pixel whose taps fall inside ``0`` to ``W - 1`` are written in the
+same cycle. Taps outside the line are never written (see the splat above), so
+a pixel that the largest leads push past a line end writes fewer than four.
+The own workload check counts both kinds of cycle by cause and the cycles that
+write an entry written in the cycle before. A pass takes ``W`` cycles of reads,
 plus the pre-drain that the pipeline ahead of the register file cannot hide,
 plus one cycle for each extra up-step slot, plus the tail drain, plus the
 latency from the register file to the output skid buffer; the measured figures

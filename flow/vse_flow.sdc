@@ -5,7 +5,9 @@ set ::vse_shift_hold 1
 source $::env(VSE_FLOW)/vse_func.sdc
 
 # SCAN PINS
+# Both are quiet in functional mode and held in shift mode, so hold is not checked on them.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -hold -from [get_ports {scan_en scan_mode}]
 
 # SHIFT-MODE HOLD
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {rst_core_n scan_in[*]}]

@@ -59,7 +59,6 @@ set_output_delay {*}$outside -min 0 $status_outputs
 set_max_delay -ignore_clock_latency 941 -from $asynchronous_inputs
 # Hold is not checked on an asynchronous input. The flow's own constraints time hold from rst_core_n
 # and scan_in as the shift mode does, so they leave that path out.
-set_false_path -hold -from [get_ports {scan_en scan_mode}]
 if {![info exists ::vse_shift_hold] || !$::vse_shift_hold} {
   set_false_path -hold -from [get_ports {rst_core_n scan_in[*]}]
 }
