@@ -4,7 +4,7 @@
 # route then reports them as violations), and times each corner on it.
 # Where setup or hold misses its margin, it repairs timing, places only the new and resized cells,
 # unroutes the nets whose pins changed, and routes them again incrementally. The result is written as
-# 5_eco.odb, which the final stage reads.
+# 5_eco.odb, which the final stage reads, if the patch is taken.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -22,28 +22,33 @@ proc read_parasitics {spef} {
   }
 }
 
-# The worst setup and hold slack of each corner, in the SDC's ps.
+# The worst setup and hold slack of each corner, in the SDC's ps, as {corner check slack ...}.
 proc corner_slacks {} {
-  set lines {}
+  set slacks {}
   foreach corner $::env(CORNERS) {
-    lappend lines [format "%s setup %.1f hold %.1f" $corner \
-      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    lappend slacks $corner setup [worst_slack -max -corner $corner] $corner hold [worst_slack -min -corner $corner]
   }
-  return $lines
+  return $slacks
+}
+
+proc slack_text {slacks} {
+  set parts {}
+  foreach {corner check slack} $slacks {
+    lappend parts [format "%s %s %.1f" $corner $check $slack]
+  }
+  return [join $parts {; }]
 }
 
 read_parasitics $spef
 set before [corner_slacks]
-puts "ECO: before: [join $before {; }]"
+puts "ECO: before: [slack_text $before]"
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set needs_setup [expr {$setup_slack < $setup_margin}]
 set needs_hold [expr {$hold_slack < $hold_margin}]
 
 if {!$needs_setup && !$needs_hold} {
-  puts "ECO: both corners meet their margins; the routed database is kept unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
+  puts "ECO: both corners meet their margins; the routed database stands"
   exit
 }
 
@@ -154,14 +159,44 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
+# A patch is taken only if the router leaves it clean and no slack gets worse, except where it stays
+# above its margin. Otherwise 5_eco.odb is not written, and the final stage reads the routed
+# database as it was.
+set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+if {![file exists $drc_report]} {
+  error "ECO: the router wrote no report $drc_report"
+}
+set report_file [open $drc_report]
+set violations [regexp -all -line {^violation type} [read $report_file]]
+close $report_file
+puts "ECO: $violations router violations"
 
-# The slack after the ECO, extracted once the database is written.
+set candidate $::env(RESULTS_DIR)/5_eco_candidate
+orfs_write_db $candidate.odb
+write_sdc -no_timestamp $candidate.sdc
+
+# Extraction drops the router's patches in memory, so it comes after the database is written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_parasitics $spef
-puts "ECO: before: [join $before {; }]"
-puts "ECO: after: [join [corner_slacks] {; }]"
+set after [corner_slacks]
+puts "ECO: before: [slack_text $before]"
+puts "ECO: after: [slack_text $after]"
 file delete $spef
+
+set worse {}
+foreach {corner check slack} $before {corner_after check_after slack_after} $after {
+  set margin [expr {$check eq "setup" ? $setup_margin : $hold_margin}]
+  if {$slack_after < $slack - 0.05 && $slack_after < $margin} {
+    lappend worse "$corner $check"
+  }
+}
+if {$violations || [llength $worse]} {
+  puts "ECO: patch rejected ([llength $worse] slacks worse: [join $worse {, }]); the routed database stands"
+  file delete $candidate.odb $candidate.sdc
+  exit
+}
+file rename -force $candidate.odb $::env(RESULTS_DIR)/5_eco.odb
+file rename -force $candidate.sdc $::env(RESULTS_DIR)/5_eco.sdc
+puts "ECO: patch taken"

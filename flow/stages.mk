@@ -56,7 +56,8 @@ $(FINAL_STAMP): | $(ECO_STAMP)
 
 # ECO
 # Timing repair on the extracted, routed database and incremental routing of what changed. It reads the
-# filled database of the route stage and writes 5_eco.odb, which the final stage takes as 5_route.odb.
+# filled database of the route stage and writes 5_eco.odb, which the final stage takes as 5_route.odb,
+# unless the patch is rejected.
 # Extraction runs in a session of its own, because extract_parasitics drops the router's patches from
 # the database in memory, and the incremental route then reported over a million violations on nets
 # that it did not touch (run record "Routed block and the first whole sign-off run").
@@ -66,10 +67,13 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  VSE_ECO_SETUP_MARGIN=$(VSE_ECO_SETUP_MARGIN) VSE_ECO_HOLD_MARGIN=$(VSE_ECO_HOLD_MARGIN) > /dev/null
-	test -s $(FLOW_RESULTS)/5_eco.odb && test -s $(FLOW_RESULTS)/5_eco.sdc
 	grep '^ECO:' $(FLOW_LOGS)/5_4_eco.log
-	cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+	grep -q '^ECO: \(patch taken\|patch rejected\|both corners meet\)' $(FLOW_LOGS)/5_4_eco.log
+	if [ -s $(FLOW_RESULTS)/5_eco.odb ]; then \
+	  cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_route.odb && cp $(FLOW_RESULTS)/5_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	else \
+	  cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb && cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	fi
 	touch $@
 
 # CLOCK REPORT
