@@ -147,7 +147,10 @@ foreach net [$block getNets] {
 }
 puts "ECO: $kept routed nets keep their wires"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+# Two incremental routes of the whole block stalled at 31 and 37 M1 and M2 spacing violations in the
+# stubborn-tile iterations, about ten minutes each with 12 threads, so the route stops after six
+# iterations and a patch that is not clean by then is rejected below.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 6]
 foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
     VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
   if {[env_var_exists_and_non_empty $var]} {
