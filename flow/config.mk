@@ -68,6 +68,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # TIMING REPAIR
+# Setup lost 6.5 and 7.4 ps from global route to the extracted, routed block in two runs, so the
+# repair after the tree and at global route aims 10 ps above zero.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
