@@ -63,7 +63,7 @@ for {set step 0} {$step <= $steps} {incr step} {
   set x [expr {$pin_x + ($root_x - $pin_x) * $step / $steps}]
   set y [expr {$pin_y + ($root_y - $pin_y) * $step / $steps}]
   set buffer [insert_buffer -buffer_cell $::env(VSE_TRUNK_BUFFER) -net $net -location [list $x $y] \
-    -buffer_name clk_trunk_$step -net_name clk_trunk_$step]
+    -buffer_name clk_trunk_$step -net_name clk_trunk_net_$step]
   set buffer [sta::sta_to_db_inst $buffer]
   $buffer rename clk_trunk_$step
   set net [[[$buffer findITerm Y] getNet] getName]
