@@ -93,7 +93,8 @@ foreach pin [all_registers -clock_pins] {
 }
 note "register file flops    [llength $register_flops]"
 proc worst {args} {
-  set paths [find_timing_paths {*}$args -path_delay max -corner slow]
+  # One path comes back for each path group, so the worst of them is taken.
+  set paths [find_timing_paths {*}$args -path_delay max -corner slow -sort_by_slack]
   if {![llength $paths]} {
     return "none"
   }

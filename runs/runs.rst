@@ -6,7 +6,9 @@ Each row is one run that decided something. Slack is in ps at the SS corner
 with 8 ps. Up to placement the figures use placement-estimated parasitics and
 an ideal clock, at the tree and global route the flow's own estimates with
 the built tree, and after routing the sign-off command's extracted figures.
-Area is the standard-cell area without taps.
+Area is the standard-cell area without taps. From the closure pass on, every
+flow stage runs with 12 threads; the wall time and peak memory of its long
+steps are in the last two columns (earlier runs did not record them).
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +24,8 @@ Area is the standard-cell area without taps.
      - cells
      - area (um2)
      - record
+     - long steps, wall time
+     - peak memory
    * - first synthesis
      - 16 / 12
      - synthesis
@@ -33,6 +37,8 @@ Area is the standard-cell area without taps.
      - 67,146 / 65,208
      - 8,722 / 8,455
      - ``01_first_synthesis.rst``
+     - not recorded
+     - not recorded
    * - placement at 16 entries
      - 16
      - detailed placement
@@ -44,6 +50,8 @@ Area is the standard-cell area without taps.
      - 66,719
      - 9,763.5
      - ``02_placement.rst``
+     - not recorded
+     - not recorded
    * - placement at 12 entries
      - 12
      - detailed placement
@@ -55,6 +63,8 @@ Area is the standard-cell area without taps.
      - 64,147
      - 9,385.2
      - ``02_placement.rst``
+     - not recorded
+     - not recorded
    * - LVT tree, line memories overlapping
      - 12
      - global route (stopped in antenna repair)
@@ -66,6 +76,8 @@ Area is the standard-cell area without taps.
      - 71,469 after the tree
      - not read
      - ``03_first_full_pass.rst``
+     - not recorded
+     - not recorded
    * - first full pass, SLVT tree
      - 12
      - detailed route, second iteration (stopped)
@@ -77,6 +89,8 @@ Area is the standard-cell area without taps.
      - 69,877
      - 10,046.7
      - ``03_first_full_pass.rst``
+     - not recorded
+     - not recorded
    * - first full pass, global route with M2 and M3 adjusted
      - 12
      - global route
@@ -88,6 +102,8 @@ Area is the standard-cell area without taps.
      - not read
      - not read
      - ``03_first_full_pass.rst``
+     - not recorded
+     - not recorded
    * - routed block, first whole sign-off run
      - 12
      - final database, GDS, ``make signoff``
@@ -99,3 +115,18 @@ Area is the standard-cell area without taps.
      - 69,912
      - 10,049.5
      - ``04_routed_signoff.rst``
+     - not recorded
+     - not recorded
+   * - closure pass, sign-off at commit ``b2920f3``
+     - 12
+     - final database, GDS, ``make signoff`` (ECO stopped)
+     - -7.4 (sign-off, extracted)
+     - -42.4
+     - -3.5; shift mode -4.5
+     - 0
+     - 0 router violations after 5 iterations; no judged drc marker
+     - 70,898
+     - 10,181.0
+     - ``05_closure_pass.rst``
+     - global placement 667 s, tree 612 s, global route 1,076 s, detailed route 4,457 s, ECO about 60 min (stopped), final 721 s, sign-off 2,487 s
+     - 32.3 GB in detailed route, 37.8 GB in the ECO's route
