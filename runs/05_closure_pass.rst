@@ -280,8 +280,10 @@ and 44,083 cycles write an entry that was written in the cycle before.
 Not run or not checked
 ----------------------
 
-- The drc deck ran on the default draw of 140 of the 696 windows; a draw
-  with another seed is in the section below if it finished.
+- The drc deck ran on the default draw of 140 of the 696 windows. A second
+  draw of 140 windows on the same GDS (``--only drc --seed 7``, 2,899 s) also
+  passed, with 55,853 markers in the 16 rules that stock blocks break too.
+  The other 416 windows were not checked.
 - The ECO did not finish, so the proof that its incremental route adds no
   violation and worsens no slack is still open.
 - The hand-off views were written from this final database and read back

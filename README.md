@@ -41,7 +41,7 @@ constraint fix below) and have not yet been run through routing.
 | four taps a cycle | every tap inside the line written | 967 per mille of active cycles with four lane writes; the rest are pixels outside the line (1,431) or at its end (75), none unexplained; 44,083 back-to-back entry updates | own workload check |
 | size | about 50,000 cells, at most 100,000 | 64,496 synthesised, 70,898 placed (without taps, fill, decap) | sign-off |
 | outline | frozen die 66,303 to 66,304 um2 | 230.364 x 287.820 um = 66,303.4 um2, 54.4% utilization routed | sign-off placement and goals |
-| routing | no overflow, no DRC marker | no overflow; router and trace clean; no judged drc marker on 140 windows | sign-off routing and drc |
+| routing | no overflow, no DRC marker | no overflow; router and trace clean; no judged drc marker on two draws of 140 of the 696 windows | sign-off routing and drc |
 | electrical | Liberty's slew and capacitance limits | no pin over at any corner or mode | sign-off |
 | static IR drop | at most 3% per rail | VDD 1.99%, VSS 2.17% at 53.9 mW | sign-off |
 | SLVT share | at most 28% of cells | 26.00% | own check, final database |
