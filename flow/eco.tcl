@@ -10,6 +10,8 @@ erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source [file join $::env(VSE_FLOW) layer_rc.tcl]
 set_propagated_clock [all_clocks]
+# The repair uses the cells that the flow's other stages may use.
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set setup_margin $::env(VSE_ECO_SETUP_MARGIN)
@@ -133,6 +135,43 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $unrouted nets unrouted for the changed pins"
+
+# Two incremental routes that rerouted only those nets stalled at 31 and 37 M1 and M2 spacing
+# violations around the new and resized cells, where the wires of untouched neighbours, which keep no
+# guides, could not give way. So the signal nets of every cell within a micron of a new or resized
+# cell lose their wires too and keep their guides, and the router routes them again with the rest.
+set halo [expr {[$block getDbUnitsPerMicron] * 1}]
+set windows {}
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  lappend windows [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[dict exists $rerouted [$net getName]] || [llength [$net getGuides]] == 0} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted [$net getName] 1
+    incr neighbours
+  }
+}
+puts "ECO: $neighbours nets of neighbouring cells unrouted, their guides kept"
 global_route -end_incremental
 
 # The detailed router routes every net that has guides, and the database keeps the guides of the first
@@ -147,10 +186,10 @@ foreach net [$block getNets] {
 }
 puts "ECO: $kept routed nets keep their wires"
 
-# Two incremental routes of the whole block stalled at 31 and 37 M1 and M2 spacing violations in the
-# stubborn-tile iterations, about ten minutes each with 12 threads, so the route stops after six
-# iterations and a patch that is not clean by then is rejected below.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 6]
+# Each iteration of the incremental route takes ten to seventeen minutes with 12 threads, and the
+# two that stalled reached their floor in the second, so the route stops after four iterations and a
+# patch that is not clean by then is rejected below.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 4]
 foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
     VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
   if {[env_var_exists_and_non_empty $var]} {

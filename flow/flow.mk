@@ -8,7 +8,11 @@ FLOW_THREADS := 12
 
 # The platform overwrites DONT_USE_CELLS from the design configuration, so the list goes on the command line.
 # DFFHQx4 has no scan twin. Buffers and inverters stay out of SLVT, which keeps SLVT within its share.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
+# Synthesis maps no scan flop; the floorplan swaps each flop for its SDFH twin of the same drive. From the
+# floorplan on, repair may size an SDFH up or down: every SDFH came out at x1 and the register-file loop
+# starts at an SDFHx1 with nine loads (176 ps output edge, run record "Closure pass").
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 
 # ORFS steps of one call run in order, even when this make runs with several jobs.
 ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
@@ -27,8 +31,8 @@ FLOW_TOOLS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/nul
 FLOW_SOURCES := $(or $(VSE_RTL),$(wildcard rtl/*.sv rtl/*.svh rtl/*.v)) $(wildcard design.json)
 FLOW_COMMON := flow/config.mk
 
-SYNTH_HASH := $(call text_hash,$(FLOW_TOOLS) $(FLOW_DONT_USE) $(call flow_hash,$(FLOW_SOURCES) $(FLOW_COMMON) flow/vse_func.sdc flow/vse_flow.sdc flow/synth_keep.tcl))
-FLOORPLAN_HASH := $(call text_hash,$(SYNTH_HASH) $(call flow_hash,flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/supply_pins.tcl))
+SYNTH_HASH := $(call text_hash,$(FLOW_TOOLS) $(SYNTH_DONT_USE) $(call flow_hash,$(FLOW_SOURCES) $(FLOW_COMMON) flow/vse_func.sdc flow/vse_flow.sdc flow/synth_keep.tcl))
+FLOORPLAN_HASH := $(call text_hash,$(SYNTH_HASH) $(FLOW_DONT_USE) $(call flow_hash,flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/supply_pins.tcl))
 GLOBAL_PLACE_HASH := $(call text_hash,$(FLOORPLAN_HASH) $(call flow_hash,flow/scan_stitch.tcl))
 PLACE_HASH := $(call text_hash,$(GLOBAL_PLACE_HASH) $(call flow_hash,flow/place_repair.tcl flow/region_members.tcl))
 
@@ -48,7 +52,7 @@ place: $(PLACE_STAMP)
 $(SYNTH_STAMP):
 	rm -f $(FLOW_STAMPS)/*
 	$(ORFS) clean_synth
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)

@@ -46,6 +46,7 @@ module vse_hfilter (
   logic [3:0]  tap_delay [3];     // 6 - floor(site_offset / 16), 0 to 10
   logic [6:0]  column_offset [3]; // signed, (3 site_offset + 20) >>> 3
   logic [13:0] column_limit;      // 6 W - 1
+  logic [12:0] column_limit_half; // 3 W - 1: 6 W - 1 is always odd, so its lowest bit is a constant
 
   always_comb begin
     case (pass_view)
@@ -93,9 +94,11 @@ module vse_hfilter (
 
   always_ff @(posedge clk) begin
     if (setup) begin
-      column_limit <= {1'b0, cfg_width, 2'b00} + {2'b00, cfg_width, 1'b0} - 14'd1;
+      column_limit_half <= {1'b0, cfg_width, 1'b0} + {2'b00, cfg_width} - 13'd1;
     end
   end
+
+  assign column_limit = {column_limit_half, 1'b1};
 
   // POSITION HISTORY
   // Position W - 1 is repeated six times after the line, so the taps past the end clamp
