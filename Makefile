@@ -3,6 +3,13 @@
 SHELL := /bin/bash
 SIGNOFF_CORES ?= 8
 
+# CI places without the placer's routability mode, which in the closure pass took seven rounds, each
+# reverted, and ended short of its target; CI's checks judge constraints, taps, floorplan, scan and
+# threshold voltages, not congestion. A sign-off run always places with it.
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+export VSE_CI_PLACE := 1
+endif
+
 include model/model.mk
 include flow/flow.mk
 -include flow/stages.mk
