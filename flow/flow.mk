@@ -34,7 +34,7 @@ FLOW_COMMON := flow/config.mk
 
 SYNTH_HASH := $(call text_hash,$(FLOW_TOOLS) $(SYNTH_DONT_USE) $(call flow_hash,$(FLOW_SOURCES) $(FLOW_COMMON) flow/vse_func.sdc flow/vse_flow.sdc flow/synth_keep.tcl))
 FLOORPLAN_HASH := $(call text_hash,$(SYNTH_HASH) $(FLOW_DONT_USE) $(call flow_hash,flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/supply_pins.tcl))
-GLOBAL_PLACE_HASH := $(call text_hash,$(FLOORPLAN_HASH) $(VSE_CI_PLACE) $(call flow_hash,flow/scan_stitch.tcl))
+GLOBAL_PLACE_HASH := $(call text_hash,$(strip $(FLOORPLAN_HASH) $(VSE_CI_PLACE) $(call flow_hash,flow/scan_stitch.tcl)))
 PLACE_HASH := $(call text_hash,$(GLOBAL_PLACE_HASH) $(call flow_hash,flow/place_repair.tcl flow/region_members.tcl))
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
