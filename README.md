@@ -103,7 +103,11 @@ checks beside synthesis and the flow through global placement with its
 constraint and supply checks, then the early sign-off on the placed
 database, the floorplan and scan check, and the own checks that need no
 routed layout (four-state reset, workload figures, SLVT share, scan shift),
-each also on a bad input that it must fail. Other targets:
+each also on a bad input that it must fail. CI places without the
+placer's routability mode (321 s instead of 579 to 1,006 s at 12 threads):
+its checks judge constraints, taps, floorplan, scan and threshold voltages,
+not congestion, and the mode enters the placement stage's key, so a sign-off
+run never reuses a CI placement. Other targets:
 
 | target | what it does |
 |---|---|
