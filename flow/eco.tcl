@@ -2,7 +2,8 @@
 # Reads the filled, routed database and the SPEF that flow/eco_extract.tcl wrote from it in a session of
 # its own (extraction drops the router's patches from the database in memory, and the incremental
 # route then reports them as violations), and times each corner on it.
-# Where setup or hold misses its margin, it repairs timing, places only the new and resized cells,
+# Where setup or hold misses its margin, or a pin is over its slew or capacitance limit, it repairs
+# them, places only the new and resized cells,
 # unroutes the nets whose pins changed, and routes them again incrementally. The result is written as
 # 5_eco.odb, which the final stage reads, if the patch is taken.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -22,6 +23,15 @@ proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+}
+
+# Pins over the Liberty's slew and capacitance limits, at any corner.
+proc electrical_counts {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc electrical_text {counts} {
+  return [format "%d pins over the slew limit, %d over the capacitance limit" {*}$counts]
 }
 
 # The worst setup and hold slack of each corner, in the SDC's ps, as {corner check slack ...}.
@@ -48,9 +58,15 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set needs_setup [expr {$setup_slack < $setup_margin}]
 set needs_hold [expr {$hold_slack < $hold_margin}]
+# In the run of the record "Second closure pass", one flop's output, which also feeds a scan input
+# 27 um away, came out of routing at 375 ps against the 320 ps limit at SS, where the estimate of
+# global route had kept it under.
+set electrical_before [electrical_counts]
+puts "ECO: before: [electrical_text $electrical_before]"
+set needs_design [expr {[lindex $electrical_before 0] > 0 || [lindex $electrical_before 1] > 0}]
 
-if {!$needs_setup && !$needs_hold} {
-  puts "ECO: both corners meet their margins; the routed database stands"
+if {!$needs_setup && !$needs_hold && !$needs_design} {
+  puts "ECO: both corners meet their margins and no pin is over its limit; the routed database stands"
   exit
 }
 
@@ -80,6 +96,9 @@ set pins_before [net_pins]
 set masters_before [inst_masters]
 
 global_route -start_incremental
+if {$needs_design} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
 if {$needs_hold} {
   repair_timing -hold -hold_margin $hold_margin -skip_vt_swap -skip_crit_vt_swap -verbose
 }
@@ -136,59 +155,33 @@ foreach net [$block getNets] {
 }
 puts "ECO: $unrouted nets unrouted for the changed pins"
 
-# Two incremental routes that rerouted only those nets stalled at 31 and 37 M1 and M2 spacing
-# violations around the new and resized cells, where the wires of untouched neighbours, which keep no
-# guides, could not give way. So the signal nets of every cell within a micron of a new or resized
-# cell lose their wires too and keep their guides, and the router routes them again with the rest.
-set halo [expr {[$block getDbUnitsPerMicron] * 1}]
-set windows {}
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  lappend windows [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  foreach window $windows {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} { continue }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
-    if {[dict exists $rerouted [$net getName]] || [llength [$net getGuides]] == 0} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set rerouted [$net getName] 1
-    incr neighbours
-  }
-}
-puts "ECO: $neighbours nets of neighbouring cells unrouted, their guides kept"
 global_route -end_incremental
 
 # The detailed router routes every net that has guides, and the database keeps the guides of the first
 # global route, so a net that keeps its wires gives up its guides; only the unrouted nets are routed.
+# A kept net with a non-default rule is checked against that rule but can't be moved: in the run of the
+# record "Second closure pass" the route stopped at 31 M1 and M2 spacing violations, every one between
+# the top of the clock tree (trunk, root and first-level nets, which keep twice the spacing) and the
+# VDD and VSS rails, after 1,300, 83 and 51. Those wires were routed clean under the rule and stay as
+# they are, so a kept net gives up its rule for the incremental route, and gets it back after it.
 set kept 0
+set kept_ndr {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} { continue }
   if {[$net getWire] ne "NULL"} {
     $net clearGuides
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend kept_ndr $net $rule
+      $net setNonDefaultRule NULL
+    }
     incr kept
   }
 }
-puts "ECO: $kept routed nets keep their wires"
+puts "ECO: $kept routed nets keep their wires, [expr {[llength $kept_ndr] / 2}] of them without their non-default rule"
 
-# Each iteration of the incremental route takes ten to seventeen minutes with 12 threads, and the
-# two that stalled reached their floor in the second, so the route stops after four iterations and a
-# patch that is not clean by then is rejected below.
+# Each iteration of the incremental route takes ten to seventeen minutes with 12 threads, so the
+# route stops after four iterations and a patch that is not clean by then is rejected below.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 4]
 foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
     VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
@@ -197,13 +190,16 @@ foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
   }
 }
 detailed_route {*}$route_args
+foreach {net rule} $kept_ndr {
+  $net setNonDefaultRule $rule
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# A patch is taken only if the router leaves it clean and no slack gets worse, except where it stays
-# above its margin. Otherwise 5_eco.odb is not written, and the final stage reads the routed
-# database as it was.
+# A patch is taken only if the router leaves it clean, no more pins are over a limit, and no slack gets
+# worse, except where it stays above its margin. Otherwise 5_eco.odb is not written, and the final
+# stage reads the routed database as it was.
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 if {![file exists $drc_report]} {
   error "ECO: the router wrote no report $drc_report"
@@ -223,8 +219,9 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_parasitics $spef
 set after [corner_slacks]
-puts "ECO: before: [slack_text $before]"
-puts "ECO: after: [slack_text $after]"
+set electrical_after [electrical_counts]
+puts "ECO: before: [slack_text $before]; [electrical_text $electrical_before]"
+puts "ECO: after: [slack_text $after]; [electrical_text $electrical_after]"
 file delete $spef
 
 set worse {}
@@ -234,8 +231,13 @@ foreach {corner check slack} $before {corner_after check_after slack_after} $aft
     lappend worse "$corner $check"
   }
 }
+foreach kind {slew capacitance} count_before $electrical_before count_after $electrical_after {
+  if {$count_after > $count_before} {
+    lappend worse "$kind limit"
+  }
+}
 if {$violations || [llength $worse]} {
-  puts "ECO: patch rejected ([llength $worse] slacks worse: [join $worse {, }]); the routed database stands"
+  puts "ECO: patch rejected ([llength $worse] checks worse: [join $worse {, }]); the routed database stands"
   file delete $candidate.odb $candidate.sdc
   exit
 }
