@@ -2,8 +2,8 @@
 # Reads the filled, routed database and the SPEF that flow/eco_extract.tcl wrote from it in a session of
 # its own (extraction drops the router's patches from the database in memory, and the incremental
 # route then reports them as violations), and times each corner on it.
-# Where setup or hold misses its margin, or a pin is over its slew or capacitance limit, it repairs
-# them, places only the new and resized cells,
+# Where setup or hold misses its margin, a pin is over its slew or capacitance limit, or a clock pin
+# over the ECO's clock slew target, it repairs them, places only the new and resized cells,
 # unroutes the nets whose pins changed, and routes them again incrementally. The result is written as
 # 5_eco.odb, which the final stage reads, if the patch is taken.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 set setup_margin $::env(VSE_ECO_SETUP_MARGIN)
 set hold_margin $::env(VSE_ECO_HOLD_MARGIN)
 set spef [file join $::env(RESULTS_DIR) 5_eco_in.spef]
+set clock_slew_target $::env(VSE_ECO_CLOCK_SLEW)
 
 proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
@@ -32,6 +33,31 @@ proc electrical_counts {} {
 
 proc electrical_text {counts} {
   return [format "%d pins over the slew limit, %d over the capacitance limit" {*}$counts]
+}
+
+# CLOCK SLEW
+# Sign-off holds clock slew to 60 ps at TT, and this session times SS and FF. In the run of the record
+# "Second closure pass" the worst clock pin at TT, 60.8 ps, behind a gate that drives 32 flops within
+# 8 um, read 77.0 ps at SS, so the ECO holds every register and gate clock pin to a target at SS that
+# stands about 5 ps under the limit at TT. The driver of each pin over it is sized up.
+set clock_larger [dict create \
+  ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL \
+  ICGx4_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL \
+  BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+  BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
+
+proc slow_clock_drivers {target} {
+  set sinks [concat [all_registers -edge_triggered -clock_pins] \
+    [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
+  set drivers [dict create]
+  foreach pin $sinks {
+    if {[get_property $pin slew_max] > $target} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
 }
 
 # The worst setup and hold slack of each corner, in the SDC's ps, as {corner check slack ...}.
@@ -64,8 +90,11 @@ set needs_hold [expr {$hold_slack < $hold_margin}]
 set electrical_before [electrical_counts]
 puts "ECO: before: [electrical_text $electrical_before]"
 set needs_design [expr {[lindex $electrical_before 0] > 0 || [lindex $electrical_before 1] > 0}]
+set clock_drivers [slow_clock_drivers $clock_slew_target]
+puts "ECO: before: [llength $clock_drivers] clock drivers with a clock pin over $clock_slew_target ps at SS"
+set needs_clock [expr {[llength $clock_drivers] > 0}]
 
-if {!$needs_setup && !$needs_hold && !$needs_design} {
+if {!$needs_setup && !$needs_hold && !$needs_design && !$needs_clock} {
   puts "ECO: both corners meet their margins and no pin is over its limit; the routed database stands"
   exit
 }
@@ -96,6 +125,16 @@ set pins_before [net_pins]
 set masters_before [inst_masters]
 
 global_route -start_incremental
+foreach name $clock_drivers {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {[dict exists $clock_larger $master]} {
+    replace_cell $cell [dict get $clock_larger $master]
+    puts "ECO: clock driver $name from $master to [dict get $clock_larger $master]"
+  } else {
+    puts "ECO: clock driver $name ($master) has no larger size in the list"
+  }
+}
 if {$needs_design} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
@@ -220,6 +259,8 @@ write_spef $spef
 read_parasitics $spef
 set after [corner_slacks]
 set electrical_after [electrical_counts]
+set clock_drivers_after [slow_clock_drivers $clock_slew_target]
+puts "ECO: after: [llength $clock_drivers_after] clock drivers with a clock pin over $clock_slew_target ps at SS"
 puts "ECO: before: [slack_text $before]; [electrical_text $electrical_before]"
 puts "ECO: after: [slack_text $after]; [electrical_text $electrical_after]"
 file delete $spef
@@ -235,6 +276,9 @@ foreach kind {slew capacitance} count_before $electrical_before count_after $ele
   if {$count_after > $count_before} {
     lappend worse "$kind limit"
   }
+}
+if {[llength $clock_drivers_after] > [llength $clock_drivers]} {
+  lappend worse "clock slew"
 }
 if {$violations || [llength $worse]} {
   puts "ECO: patch rejected ([llength $worse] checks worse: [join $worse {, }]); the routed database stands"

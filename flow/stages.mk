@@ -11,7 +11,9 @@ ROUTE_HASH := $(call text_hash,$(GLOBAL_ROUTE_HASH) $(call flow_hash,flow/route_
 # The ECO's margins (ps) over the extracted slack of each corner, below which it repairs.
 VSE_ECO_SETUP_MARGIN ?= 5
 VSE_ECO_HOLD_MARGIN ?= 5
-ECO_HASH := $(call text_hash,$(ROUTE_HASH) $(VSE_ECO_SETUP_MARGIN) $(VSE_ECO_HOLD_MARGIN) \
+# The clock slew (ps) at SS that every register and gate clock pin is held under, for 60 ps at TT.
+VSE_ECO_CLOCK_SLEW ?= 70
+ECO_HASH := $(call text_hash,$(ROUTE_HASH) $(VSE_ECO_SETUP_MARGIN) $(VSE_ECO_HOLD_MARGIN) $(VSE_ECO_CLOCK_SLEW) \
   $(call flow_hash,flow/eco_extract.tcl flow/eco.tcl flow/layer_rc.tcl))
 FINAL_HASH := $(call text_hash,$(ECO_HASH) $(call flow_hash,flow/final_spef.tcl flow/layer_rc.tcl))
 
@@ -66,7 +68,8 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_eco.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  VSE_ECO_SETUP_MARGIN=$(VSE_ECO_SETUP_MARGIN) VSE_ECO_HOLD_MARGIN=$(VSE_ECO_HOLD_MARGIN) > /dev/null
+	  VSE_ECO_SETUP_MARGIN=$(VSE_ECO_SETUP_MARGIN) VSE_ECO_HOLD_MARGIN=$(VSE_ECO_HOLD_MARGIN) \
+	  VSE_ECO_CLOCK_SLEW=$(VSE_ECO_CLOCK_SLEW) > /dev/null
 	grep '^ECO:' $(FLOW_LOGS)/5_4_eco.log
 	grep -q '^ECO: \(patch taken\|patch rejected\|both corners meet\)' $(FLOW_LOGS)/5_4_eco.log
 	if [ -s $(FLOW_RESULTS)/5_eco.odb ]; then \
