@@ -194,6 +194,44 @@ foreach net [$block getNets] {
 }
 puts "ECO: $unrouted nets unrouted for the changed pins"
 
+# A kept net gives up its guides, so the router can't move it. In the run of the record "Second closure
+# pass", an ECO that rerouted only the nets whose pins changed stopped with DRT-1231 on the data pin of
+# an untouched flop beside a resized cell, which had no access point left. So the signal nets of every
+# cell within 2 um of a new or resized cell lose their wires too and keep their guides, and the router
+# routes them again with the rest (the ECO of that run's first commit did so with 1 um, and routed).
+set halo [expr {[$block getDbUnitsPerMicron] * 2}]
+set windows {}
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  lappend windows [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[dict exists $rerouted [$net getName]] || [llength [$net getGuides]] == 0} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted [$net getName] 1
+    incr neighbours
+  }
+}
+puts "ECO: $neighbours nets of neighbouring cells unrouted, their guides kept"
+
 global_route -end_incremental
 
 # The detailed router routes every net that has guides, and the database keeps the guides of the first
@@ -228,7 +266,13 @@ foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
     lappend route_args $flag $::env($var)
   }
 }
-detailed_route {*}$route_args
+# A router that stops (DRT-1231, a pin without an access point, was seen) rejects the patch, so that
+# the final stage still reads the routed database.
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "ECO: patch rejected (the router stopped: $message); the routed database stands"
+  file delete $spef
+  exit
+}
 foreach {net rule} $kept_ndr {
   $net setNonDefaultRule $rule
 }
