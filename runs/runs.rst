@@ -130,3 +130,29 @@ steps are in the last two columns (earlier runs did not record them).
      - ``05_closure_pass.rst``
      - global placement 667 s, tree 612 s, global route 1,076 s, detailed route 4,457 s, ECO about 60 min (stopped), final 721 s, sign-off 2,487 s
      - 32.3 GB in detailed route, 37.8 GB in the ECO's route
+   * - second closure pass, sign-off at commit ``59e8bbd``
+     - 12
+     - final database, GDS, ``make signoff`` (ECO patch rejected)
+     - +0.16 (sign-off, extracted)
+     - 0
+     - +4.8; shift mode +4.8
+     - 0
+     - 0 router violations after 6 iterations; no judged drc marker
+     - 70,002
+     - 10,099.9
+     - ``06_second_closure.rst``
+     - global placement 1,157 s (machine shared), tree 532 s, global route 888 s, detailed route 3,949 s, ECO 45 min, final 730 s, sign-off 2,585 s
+     - 32.6 GB in detailed route, 34.5 GB in the ECO's route
+   * - ECO on the second pass's routed block, commit ``0a58a9d``
+     - 12
+     - ECO (router stopped with DRT-1231 in its third iteration; no final database)
+     - +0.2 before the ECO (its own timing of the extracted block)
+     - 0
+     - -1.1 with the flow's 15 ps port margin
+     - 0
+     - 489, 18 router violations, then DRT-1231
+     - 70,002 before the ECO
+     - not read
+     - ``06_second_closure.rst``
+     - ECO 45 min until the router stopped
+     - 34.7 GB in the ECO's route

@@ -10,84 +10,82 @@ processor carries two copies, one per eye.
 
 ![vse final database: units coloured, macros named, pins by interface](runs/vse.png)
 
-The final database of the closure pass (`runs/vse.png`, drawn by
+The final database of the second closure pass (`runs/vse.png`, drawn by
 `scripts/layout_picture.py`): standard cells coloured by unit, the nine SRAM
 macros outlined and named, and the pins on the west, east and south edges
 marked by interface.
 
 ## Targets and results
 
-The figures come from the closure pass (run record "Closure pass" in `runs/`):
-`make signoff` from a clean checkout of commit `b2920f3`, every flow stage
-with 12 threads, sign-off command 1.6d on the final database with extracted
-parasitics. Its ECO stage was stopped (see below), so the final database is
-the routed one. The final stage was rerun once with the rename of commit
-`f5a8357` applied, because the trunk's nets and buffers shared names. The
-run's verdict is SIGNOFF FAIL: the block is **not signed off**. Commits after
-`b2920f3` change the flow (setup margin, ECO guard, trunk names, the
-constraint fix below) and have not yet been run through routing.
+The figures come from the second closure pass (run record "Second closure
+pass" in `runs/`): `make signoff` from a clean checkout of commit `59e8bbd`,
+every flow stage with 12 threads, sign-off command 1.6d on the final database
+with extracted parasitics. Its ECO stage rejected its own patch (the
+incremental route stopped at 31 violations), so the final database is the
+routed one. The verdict is SIGNOFF FAIL: the block is **not signed off**, and
+release 1.0 has not been made. Two checks fail (clock slew at TT and slew at
+SS, both in `signoff/pending`); the slack and rtl checks failed only on the
+pending rows of the previous run, which are removed.
 
 | target | limit | measured | run and stage |
 |---|---|---|---|
-| clock `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup WNS -7.4 ps, TNS -42.4 ps (13 of 21,697 endpoints, register-file loop) | sign-off, final database |
-| hold | 8 ps uncertainty, every corner and mode | functional +12.2 SS, +3.5 TT, -3.5 FF (2 endpoints); shift mode +0.5 SS, -0.6 TT, -4.5 FF (one scan input) | sign-off, final database |
-| register-file loop | one cycle, no exception | every path that ends in the register file: -7.4 ps from `read_select[31]`; 1,439.5 um2 = 14.1% of the cell area | own check on the final database, rerun with its sort fix |
-| insertion delay | at most 350 ps | 309.7 ps SS, 243.5 ps TT, 208.0 ps FF (mean flop arrival) | own clock report, final database and SPEF |
-| skew | at most 80 ps, flops and macros | 69.2 ps SS, 54.9 ps TT, 50.2 ps FF | own clock report |
-| port registers | within 25 ps of the mean arrival | 14.3 ps SS, 9.4 ps TT, 7.7 ps FF (sign-off: 14.3 ps functional, 13.1 ps shift) | own clock report and sign-off |
-| clock slew | 60 ps at TT | 45.0 ps, no pin over | sign-off and own clock report |
+| clock `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup WNS +0.16 ps, TNS 0 (register-file loop) | sign-off, final database |
+| hold | 8 ps uncertainty, every corner and mode | functional +22.9 SS, +14.0 TT, +4.8 FF; shift mode +14.5 SS, +14.0 TT, +4.8 FF | sign-off, final database |
+| register-file loop | one cycle, no exception | every path that ends in the register file: +0.2 ps from `read_select[4]`; 1,430.6 um2 = 14.2% of the cell area | own check on the final database |
+| insertion delay | at most 350 ps | 302.0 ps SS, 237.7 ps TT, 203.2 ps FF (mean flop arrival) | own clock report, final database and SPEF |
+| skew | at most 80 ps, flops and macros | 59.9 ps SS, 47.7 ps TT, 41.3 ps FF | own clock report |
+| port registers | within 25 ps of the mean arrival | 12.2 ps SS, 8.4 ps TT, 7.4 ps FF (sign-off: 12.2 ps functional, 16.1 ps shift) | own clock report and sign-off |
+| clock slew | 60 ps at TT | **60.8 ps on 4 of 9,669 pins (misses)** | sign-off and own clock report |
 | throughput | at least 1000 pixels per kcycle | 1000 | sign-off bench |
 | line time | at most 16,396 cycles | 12,089 | sign-off bench |
 | four taps a cycle | every tap inside the line written | 967 per mille of active cycles with four lane writes; the rest are pixels outside the line (1,431) or at its end (75), none unexplained; 44,083 back-to-back entry updates | own workload check |
-| size | about 50,000 cells, at most 100,000 | 64,496 synthesised, 70,898 placed (without taps, fill, decap) | sign-off |
-| outline | frozen die 66,303 to 66,304 um2 | 230.364 x 287.820 um = 66,303.4 um2, 54.4% utilization routed | sign-off placement and goals |
-| routing | no overflow, no DRC marker | no overflow; router and trace clean; no judged drc marker on two draws of 140 of the 696 windows | sign-off routing and drc |
-| electrical | Liberty's slew and capacitance limits | no pin over at any corner or mode | sign-off |
-| static IR drop | at most 3% per rail | VDD 1.99%, VSS 2.17% at 53.9 mW | sign-off |
-| SLVT share | at most 28% of cells | 26.00% | own check, final database |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, rtl (2 registers), exceptions (fixed since), and stale pending rows | sign-off, final database |
+| size | about 50,000 cells, at most 100,000 | 64,875 synthesised, 70,002 placed (without taps, fill, decap) | sign-off and own Vt check |
+| outline | frozen die 66,303 to 66,304 um2 | 230.364 x 287.820 um = 66,303.4 um2, 54.3% utilization routed | sign-off placement and goals |
+| routing | no overflow, no DRC marker | no overflow; router and trace clean; no judged drc marker on 140 of the 696 windows | sign-off routing and drc |
+| electrical | Liberty's slew and capacitance limits | **5 pins over the 320 ps slew limit at SS, worst 375.2 ps (misses)**; none at TT or FF | sign-off |
+| static IR drop | at most 3% per rail | VDD 2.17%, VSS 2.57% at 53.4 mW | sign-off |
+| SLVT share | at most 28% of cells | 27.21% | own check, final database |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks, electrical (and the stale pending rows of slack and rtl) | sign-off, final database |
 
 ## Status
 
-The block is **not signed off**. The RTL was frozen at commit `9c71f39`; the
-tap-entry select was moved into the register file after the freeze, on a
-failing setup report. The outline is frozen at 230.364 x 287.820 um and is
-written into the flow as numbers.
+The block is **not signed off**. The RTL was frozen at commit `9c71f39`; two
+changes followed on failing reports: the tap-entry select moved into the
+register file (setup), and the horizontal filter's column limit keeps its
+constant lowest bit out of a register (rtl). The outline is frozen at
+230.364 x 287.820 um and is written into the flow as numbers.
 
-Closed in the closure pass: the drc markers of the supply grid (via stacks
-replaced by a layer-by-layer grid with M7 stripes), static IR drop (1.99% and
-2.17%), the unbuffered `scan_en` (trees built at placement from the flow's
-own constraints), clock slew at TT (gates moved to their flops), 149 of the
-151 registers that did not match the RTL (the warp's arrays mapped to flops
-by name), and the netlist names (made at their source, with a rename of the
-remaining trunk nets in the final stage). Hand-off views (`make views`) are
-written, read back and compared with the block, within 2.9 ps, on the final
-database of the closure pass.
+Closed in the second closure pass: setup (-7.4 to +0.16 ps; repair may now
+size scan flops, and the register-file loop's select flops are SDFHx3 and
+SDFHx4), hold in both modes (the flow repairs port hold with a 15 ps margin
+for its different reference pin), and the rtl check (every register matches).
+Closed earlier and held: drc, IR drop, the `scan_en` tree, routing, equivalence,
+gate-level simulation, mutants and coverage.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 
-- Setup misses by 7.4 ps at SS on 13 register-file loop endpoints. The flow
-  now repairs with a 10 ps setup margin after the tree and at global route,
-  which has not yet been run.
-- Hold misses by 3.5 ps at FF (functional, `s_axis_tlast`) and by 4.5 ps at
-  FF in the shift mode (`scan_in[5]`). The ECO repaired both, but its
-  incremental route stalled at 37 spacing violations twice and was stopped;
-  it now stops after six iterations and takes its patch only if clean.
-- rtl: two registers of the horizontal filter differ, through a register
-  without reset that synthesis made a constant.
-- The exception check failed on a hold exception that case analysis leaves
-  without a path; it moved into the flow's own constraints after the run.
+- Clock slew at TT: 60.8 ps on 4 pins behind clock gates that drive 32 flops
+  within 8 um (51.1 ps at the tree with placement parasitics).
+- Slew at SS: 5 pins over 320 ps on one flop output that also feeds a scan
+  input 27 um away, under the limit at global route.
+- Both are for the ECO stage, which now repairs slew, sizes up clock drivers
+  over 70 ps at SS, reroutes the nets near changed cells from their guides,
+  and releases the tree's spacing rule on kept nets. Its last trial stopped in
+  the route with DRT-1231 before the neighbours' rerouting was restored; the
+  present ECO has not yet run.
 - The flow's own pre-route drop estimate (35% to 41%) uses the default
   switching activity, seven times the workload's cell power; sign-off's
   figure is the one to read (run record "Closure pass").
 - The Liberty views are nominal, without the 5% OCV of the block's
   constraints, and carry only the late clock-to-output (integration notes).
+  The integration notes' figures are from the closure pass's database and
+  were not taken again from the second closure pass.
 - One mutant survives: the reset of the splat's drain select. Nothing reads
   it before the next pass start reloads it, so no port can show it.
 - On a panel whose subpixel color follows the column, a slant that is not a
   multiple of half a pixel puts some channels on columns of another color
   (design review S-2). Fixing it needs three times the line memory.
-- The cell count (64,496) is well above the estimate of 50,000, mostly in
+- The cell count (64,875) is well above the estimate of 50,000, mostly in
   the warp's divider pipeline and the filters (run record "First synthesis and the entry count").
 - The clock tree's cells are SLVT, not LVT as the plan first had it, since an
   LVT tree gave 407 ps of insertion (run record "First full pass").
