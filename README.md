@@ -113,7 +113,7 @@ run never reuses a CI placement. Other targets:
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make check-cases` | fails if the committed cases differ from the model's |
 | `make model-test` | hand-worked cases of the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final` | flow stages, each saved as a database and redone only when its inputs' content changes; `eco` times the routed block on extracted parasitics, repairs and reroutes incrementally where setup or hold misses its margin, and its patch feeds the final stage only if it routes clean and no slack gets worse |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final` | flow stages, each saved as a database and redone only when its inputs' content changes; `eco` times the routed block on extracted parasitics, repairs and reroutes incrementally where setup or hold misses its margin, a pin is over its slew or capacitance limit, or a clock pin is over 70 ps at SS, and its patch feeds the final stage only if it routes clean, no more pins are over a limit and no slack gets worse |
 | `make signoff` | every stage from a clean checkout, the full sign-off run, then the project's own checks |
 | `make views` | hand-off views under `build/views/` (GDS, LEF, Liberty for each corner and mode, netlist, SPEF, SDC), read back and compared with the block; `VIEWS_DB` names another database |
 | `make picture` | `runs/vse.png` from the final database |
