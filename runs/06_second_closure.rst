@@ -248,7 +248,13 @@ attempt has no final database and no sign-off run. Commit ``7d954e8``
 reroutes the signal nets of every cell within 2 um of a new or resized cell
 again, from their guides (1 um routed in this run's own ECO, where only the
 clock-tree floor was left), and turns a stopped router into a rejected patch,
-so that the flow always reaches its final stage. Not yet run.
+so that the flow always reaches its final stage. A run of it on the same
+routed block was started before the landing: it unrouted 95 nets for the
+changed pins and 2,778 nets of neighbouring cells, and its route's first
+iteration ended at 7,152 violations (489 with the changed nets alone). The
+landing stopped it in the second iteration, so it gave no result; with that
+many violations after the first iteration, a 1 um halo (156 nets in this
+run's own ECO, which did route) is the likelier setting for the next run.
 
 Open after this run
 -------------------
