@@ -197,40 +197,68 @@ puts "ECO: $unrouted nets unrouted for the changed pins"
 # A kept net gives up its guides, so the router can't move it. In the run of the record "Second closure
 # pass", an ECO that rerouted only the nets whose pins changed stopped with DRT-1231 on the data pin of
 # an untouched flop beside a resized cell, which had no access point left. So the signal nets of every
-# cell within 2 um of a new or resized cell lose their wires too and keep their guides, and the router
-# routes them again with the rest (the ECO of that run's first commit did so with 1 um, and routed).
-set halo [expr {[$block getDbUnitsPerMicron] * 2}]
-set windows {}
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  lappend windows [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+# cell within 1 um of a new or resized cell lose their wires too and keep their guides, and the router
+# routes them again with the rest (that run's own ECO did so and routed; 2 um gave 2,778 nets and 7,152
+# violations after the first iteration). The guides of the nets within 5 um are saved, so that a route
+# that stops on a pin further out can free that pin's surroundings and route again (below).
+proc near_windows {insts halo} {
+  set windows {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  return $windows
 }
-set neighbours 0
-foreach inst [$block getInsts] {
+proc in_windows {inst windows} {
   set box [$inst getBBox]
-  set near 0
   foreach window $windows {
     lassign $window x0 y0 x1 y1
     if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      set near 1
-      break
+      return 1
     }
   }
-  if {!$near} { continue }
+  return 0
+}
+proc signal_nets {inst} {
+  set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
-    if {[dict exists $rerouted [$net getName]] || [llength [$net getGuides]] == 0} { continue }
+    lappend nets $net
+  }
+  return $nets
+}
+set micron [$block getDbUnitsPerMicron]
+set near_windows [near_windows $changed_insts $micron]
+set save_windows [near_windows $changed_insts [expr {5 * $micron}]]
+set saved_guides [dict create]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {![in_windows $inst $save_windows]} { continue }
+  set near [in_windows $inst $near_windows]
+  foreach net [signal_nets $inst] {
+    set name [$net getName]
+    if {[dict exists $rerouted $name] || [llength [$net getGuides]] == 0} { continue }
+    if {!$near} {
+      if {![dict exists $saved_guides $name]} {
+        set guides {}
+        foreach guide [$net getGuides] {
+          lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+        }
+        dict set saved_guides $name $guides
+      }
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    dict set rerouted [$net getName] 1
+    dict set rerouted $name 1
     incr neighbours
   }
 }
-puts "ECO: $neighbours nets of neighbouring cells unrouted, their guides kept"
+puts "ECO: $neighbours nets of neighbouring cells unrouted, their guides kept; guides of [dict size $saved_guides] more nets saved"
 
 global_route -end_incremental
 
@@ -266,12 +294,66 @@ foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
     lappend route_args $flag $::env($var)
   }
 }
-# A router that stops (DRT-1231, a pin without an access point, was seen) rejects the patch, so that
-# the final stage still reads the routed database.
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "ECO: patch rejected (the router stopped: $message); the routed database stands"
-  file delete $spef
-  exit
+# A router that stops on a pin without an access point (DRT-1231) gets that pin's surroundings freed:
+# the signal nets of every cell within 1 um of the pin's cell lose their wires, get their saved guides
+# back, and the route starts again, twice at most. Any other stop rejects the patch, so that the final
+# stage still reads the routed database.
+proc access_point_pin {message} {
+  if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    return [string map {\\ {}} $pin]
+  }
+  return {}
+}
+set attempt 0
+while {[catch {detailed_route {*}$route_args} message]} {
+  incr attempt
+  set pin [access_point_pin $message]
+  if {$pin eq {}} {
+    # The message of the error may carry only its code; the log has the whole line.
+    set log_file [file join $::env(LOG_DIR) 5_4_eco.log]
+    if {[file exists $log_file]} {
+      set handle [open $log_file]
+      foreach line [split [read $handle] "\n"] {
+        if {[string match {*DRT-1231*} $line] && [set found [access_point_pin $line]] ne {}} {
+          set pin $found
+        }
+      }
+      close $handle
+    }
+  }
+  set inst NULL
+  if {$pin ne {}} {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  }
+  if {$attempt > 2 || $inst eq "NULL"} {
+    puts "ECO: patch rejected (the router stopped: $message); the routed database stands"
+    file delete $spef
+    exit
+  }
+  set windows [near_windows [list $inst] $micron]
+  set freed 0
+  foreach other [$block getInsts] {
+    if {![in_windows $other $windows]} { continue }
+    foreach net [signal_nets $other] {
+      set name [$net getName]
+      if {[dict exists $rerouted $name] || ![dict exists $saved_guides $name]} { continue }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      foreach guide [dict get $saved_guides $name] {
+        odb::dbGuide_create $net {*}$guide
+      }
+      dict set rerouted $name 1
+      incr freed
+    }
+  }
+  if {$freed == 0} {
+    puts "ECO: patch rejected (the router stopped on $pin, and no saved net lies around it); the routed database stands"
+    file delete $spef
+    exit
+  }
+  puts "ECO: the router stopped on $pin without an access point; $freed nets around it unrouted with their guides, route again"
 }
 foreach {net rule} $kept_ndr {
   $net setNonDefaultRule $rule
