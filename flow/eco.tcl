@@ -77,9 +77,20 @@ proc slack_text {slacks} {
   return [join $parts {; }]
 }
 
+# The worst endpoints of each corner and check, for the log.
+proc report_worst {when} {
+  foreach corner $::env(CORNERS) {
+    foreach {check delay} {setup max hold min} {
+      puts "ECO: $when: worst $check endpoints at $corner"
+      report_checks -path_delay $delay -corner $corner -group_path_count 3 -format end
+    }
+  }
+}
+
 read_parasitics $spef
 set before [corner_slacks]
 puts "ECO: before: [slack_text $before]"
+report_worst before
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set needs_setup [expr {$setup_slack < $setup_margin}]
@@ -138,12 +149,14 @@ foreach name $clock_drivers {
 if {$needs_design} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
-if {$needs_hold} {
-  repair_timing -hold -hold_margin $hold_margin -skip_vt_swap -skip_crit_vt_swap -verbose
-}
 if {$needs_setup} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap \
     -skip_buffer_removal -verbose
+}
+# Hold comes last, so that no later change undoes it; in the run of commit 8128251 a setup repair after
+# it and the routing of the patch left fast-corner hold 2 ps worse than before.
+if {$needs_hold} {
+  repair_timing -hold -hold_margin $hold_margin -skip_vt_swap -skip_crit_vt_swap -verbose
 }
 
 # Only new and resized cells move.
@@ -260,6 +273,41 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $neighbours nets of neighbouring cells unrouted, their guides kept; guides of [dict size $saved_guides] more nets saved"
 
+# A kept wire that passes over a new or resized cell can't move. In the run of the ECO above (1 um halo,
+# commit 8128251) the route ended at 5 shorts on M2 and M3 after 4,246, 99, 39 and 5, such as a
+# sequencer net's M2 wire across a resized clock gate. So every net whose routing comes within 1 um of
+# a new or resized cell is routed again too, from its guides.
+set path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} { continue }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [llength [$net getGuides]] == 0} { continue }
+  set hit 0
+  $path_itr begin $wire
+  while {!$hit && [$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      foreach window $near_windows {
+        lassign $window x0 y0 x1 y1
+        if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} { break }
+    }
+  }
+  if {$hit} {
+    odb::dbWire_destroy $wire
+    dict set rerouted [$net getName] 1
+    incr crossing
+  }
+}
+puts "ECO: $crossing more nets with routing within 1 um of a new or resized cell unrouted, their guides kept"
+
 global_route -end_incremental
 
 # The detailed router routes every net that has guides, and the database keeps the guides of the first
@@ -285,9 +333,10 @@ foreach net [$block getNets] {
 }
 puts "ECO: $kept routed nets keep their wires, [expr {[llength $kept_ndr] / 2}] of them without their non-default rule"
 
-# Each iteration of the incremental route takes ten to seventeen minutes with 12 threads, so the
-# route stops after four iterations and a patch that is not clean by then is rejected below.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 4]
+# The first iterations of the incremental route take about fourteen minutes each with 12 threads, the
+# later ones a few (4,246, 99, 39 and 5 violations in the run of commit 8128251), so the route stops
+# after six iterations and a patch that is not clean by then is rejected below.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 6]
 foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
     VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
   if {[env_var_exists_and_non_empty $var]} {
@@ -384,6 +433,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_parasitics $spef
 set after [corner_slacks]
+report_worst after
 set electrical_after [electrical_counts]
 set clock_drivers_after [slow_clock_drivers $clock_slew_target]
 puts "ECO: after: [llength $clock_drivers_after] clock drivers with a clock pin over $clock_slew_target ps at SS"
