@@ -322,6 +322,14 @@ set kept_ndr {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} { continue }
   if {[$net getWire] ne "NULL"} {
+    # Every kept net's guides are saved, so that a route that stops on any pin can free its surroundings.
+    if {![dict exists $saved_guides [$net getName]]} {
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+      }
+      dict set saved_guides [$net getName] $guides
+    }
     $net clearGuides
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL"} {
@@ -347,32 +355,35 @@ foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
 # the signal nets of every cell within 1 um of the pin's cell lose their wires, get their saved guides
 # back, and the route starts again, twice at most. Any other stop rejects the patch, so that the final
 # stage still reads the routed database.
+# The pin's name comes as the router prints it, with the database's escapes, which findInst needs.
 proc access_point_pin {message} {
-  if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    return [string map {\\ {}} $pin]
+  set pin {}
+  foreach {-> found} [regexp -all -inline {Pin (\S+) does not have access point} $message] {
+    set pin $found
   }
-  return {}
+  return $pin
+}
+# The error itself carries only its code, and the log file behind the flow's pipe may not hold the line
+# yet (in the run of commit f846140 the pin was not found), so the router's messages are copied into a
+# string as they are printed.
+proc route_once {route_args} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set messages [utl::teeStringEnd]
+  return [list $failed $message $messages]
 }
 set attempt 0
-while {[catch {detailed_route {*}$route_args} message]} {
+while {[lindex [set outcome [route_once $route_args]] 0]} {
+  lassign $outcome -> message messages
   incr attempt
-  set pin [access_point_pin $message]
-  if {$pin eq {}} {
-    # The message of the error may carry only its code; the log has the whole line.
-    set log_file [file join $::env(LOG_DIR) 5_4_eco.log]
-    if {[file exists $log_file]} {
-      set handle [open $log_file]
-      foreach line [split [read $handle] "\n"] {
-        if {[string match {*DRT-1231*} $line] && [set found [access_point_pin $line]] ne {}} {
-          set pin $found
-        }
-      }
-      close $handle
-    }
-  }
+  set pin [access_point_pin $messages]
   set inst NULL
   if {$pin ne {}} {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
   }
   if {$attempt > 2 || $inst eq "NULL"} {
     puts "ECO: patch rejected (the router stopped: $message); the routed database stands"
