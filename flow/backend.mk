@@ -11,6 +11,9 @@ export POST_CTS_TCL = $(VSE_FLOW)/cts_repair.tcl
 export VSE_GATE_SINKS = 32
 export VSE_GATE_SPAN = 40
 export VSE_GATE_CELL = ICGx5_ASAP7_75t_SL
+# A clock pin over this slew (ps) at SS with placement parasitics has its driver sized up after the tree,
+# for the 60 ps limit at TT (flow/cts_repair.tcl derives it).
+export VSE_CLOCK_SLEW_TARGET = 63
 # The enable pins of a gate's copies get a buffer for each cluster of at most this many within this span.
 export VSE_ENABLE_SINKS = 12
 export VSE_ENABLE_SPAN = 50

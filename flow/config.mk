@@ -73,6 +73,12 @@ export MAX_ROUTING_LAYER = M7
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+# In the run of the record "Second closure pass" one scan input 27 um from its driver read 375 ps of slew
+# at SS on the extracted block against the 320 ps limit, where placement parasitics on the global-route
+# database gave 298 ps (1.26 times less). repair_design at placement and global route therefore fixes
+# slew 25% under the limit (240 ps), which would have caught it; on that database 389 pins stood over
+# 240 ps and 13 over 288 ps.
+export SLEW_MARGIN = 25
 
 # BACK END
 -include $(VSE_FLOW)/backend.mk

@@ -93,6 +93,49 @@ foreach entry $macro_clock_pins {
 }
 global_connect
 
+# CLOCK SLEW
+# Sign-off holds every clock pin to 60 ps of slew at TT, a corner that the flow does not time. In the run
+# of the record "Second closure pass", 4 flops behind u_config/g_phase[9].u_hcoef_gate, an ICGx5 that
+# drives 32 flops within 8 um, read 60.8 ps at TT and 77.0 ps at SS on the extracted block (TT at 0.79 of
+# SS), where placement parasitics on its global-route database gave 69.7 ps at SS (extraction 1.105 times
+# the estimate). 55 ps at TT, 5 ps under the limit, is thus 69.6 ps extracted and 63 ps estimated at SS.
+# Every register and gate clock pin over VSE_CLOCK_SLEW_TARGET at SS with placement parasitics has its
+# driver sized up, before the delays are balanced; on that run's tree this sizes 11 gates, each with 32
+# flops, from ICGx5 to ICGx8DC. The ECO keeps its own check on the extracted block behind this one.
+set clock_larger [dict create \
+  ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL \
+  ICGx4_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL \
+  BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+  BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
+proc slow_clock_drivers {target} {
+  set sinks [concat [all_registers -edge_triggered -clock_pins] \
+    [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
+  set drivers [dict create]
+  foreach pin $sinks {
+    if {[get_property $pin slew_max] > $target} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sized 0
+foreach name [slow_clock_drivers $::env(VSE_CLOCK_SLEW_TARGET)] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {[dict exists $clock_larger $master]} {
+    replace_cell $cell [dict get $clock_larger $master]
+    incr sized
+    puts "CTS: clock driver $name from $master to [dict get $clock_larger $master]"
+  } else {
+    puts "CTS: clock driver $name ($master) has no larger size in the list"
+  }
+}
+puts "CTS: $sized clock drivers sized up for clock pins over $::env(VSE_CLOCK_SLEW_TARGET) ps at SS"
+
 # SKEW
 # With no tree below the clock gates the tree builder has nothing to balance. The flops and macros of
 # every net that are clocked well before the target, the ungated flops of the root tree above all, get
