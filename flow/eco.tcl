@@ -342,9 +342,11 @@ foreach net [$block getNets] {
 puts "ECO: $kept routed nets keep their wires, [expr {[llength $kept_ndr] / 2}] of them without their non-default rule"
 
 # The first iterations of the incremental route take about fourteen minutes each with 12 threads, the
-# later ones a few (4,246, 99, 39 and 5 violations in the run of commit 8128251), so the route stops
-# after six iterations and a patch that is not clean by then is rejected below.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 6]
+# later ones two to three (4,246, 99, 39 and 5 violations in the run of commit 8128251). In the run of
+# commit 064840b the route went from 6,963 to 488, 281, 191, 182, 180 and 180, 34 of them Recheck
+# markers of regions not yet finished, with the router's later, costlier iterations not yet reached. So
+# the route stops after twelve iterations, and a patch that is not clean by then is rejected below.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 12]
 foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
     VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
   if {[env_var_exists_and_non_empty $var]} {

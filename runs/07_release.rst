@@ -98,3 +98,59 @@ them (``findInst`` returned nothing for ``write_select[16]$_DFF_P_`` and found
 looks the instance up with the escapes, and saves the guides of every kept
 net (698,586 guides of 71,865 nets in 11 s), so that a stop on any pin can
 free its surroundings.
+
+ECO of commit 064840b
+---------------------
+
+On the same rebuilt block (stages up to routing kept, about 100 minutes for
+the ECO stage in all), the ECO made the same 43 changes and unrouted the same
+nets. The route again stopped in its third iteration on the same pin, and
+this time the stage freed it::
+
+    [ERROR DRT-1231] Pin u_accum_rf/write_select\[16\]$_DFF_P_/SE does not have access point
+    ECO: the router stopped on u_accum_rf/write_select\[16\]$_DFF_P_/SE without an access point;
+    81 nets around it unrouted with their guides, route again
+
+The second route went from 6,963 violations to 488, 281, 191, 182, 180 and
+180, and stopped at the six-iteration limit with 180 left (72 end-of-line
+keep-out, 34 Recheck markers of unfinished regions, 24 shorts, 20 metal
+spacing, 19 cut spacing, 11 end-of-line spacing; 94 on M2, 53 on M3). Its
+extracted timing::
+
+    ECO: before: slow setup 0.2; slow hold 0.6; fast setup 277.1; fast hold -1.1; 5 pins over the slew limit, 0 over the capacitance limit
+    ECO: after: slow setup 8.6; slow hold 15.5; fast setup 277.4; fast hold -2.2; 11 pins over the slew limit, 0 over the capacitance limit
+    ECO: after: 0 clock drivers with a clock pin over 70 ps at SS
+    ECO: patch rejected (2 checks worse: fast hold, slew limit); the routed database stands
+
+The clock gates' sizing did what it was for (no clock pin over 70 ps at SS
+after it), but the patch was not clean, the route left more pins over the
+slew limit, and the worst hold at FF moved to
+``u_config/g_phase[1].hcoef[29]$_DFF_P_/SI`` (-2.2 ps against the flow's
+port-hold margin), a scan input behind one of the resized gates. The final
+stage would read the routed database as it was, which is the database of the
+run record "Second closure pass", so no sign-off run was made on it: its
+verdict is that record's.
+
+Four ECO attempts have now failed to route a patch clean on this block. The
+two misses are therefore moved to their causes before routing, in commit
+``cc14d61``:
+
+- **Clock slew at TT.** The tree's repair (``flow/cts_repair.tcl``) sizes up
+  the driver of every register and gate clock pin over 63 ps at SS with
+  placement parasitics, before the delays are balanced. The target is
+  derived from the worst pin of the second pass: 60.8 ps at TT and 77.0 ps
+  at SS extracted, 69.7 ps at SS estimated on its global-route database, so
+  55 ps at TT (5 ps under the limit) is 63 ps estimated at SS. On that
+  run's tree the step sizes 11 gates, each with 32 flops, from ``ICGx5`` to
+  ``ICGx8DC`` (checked on its clock-tree database). Hold repair after the
+  tree and at global route then sees the faster gates.
+- **Slew at SS.** The scan input of
+  ``u_vfilter/g_stored_line[2].word[73]`` read 298 ps with placement
+  parasitics on the global-route database and 375 ps extracted, 1.26 times
+  more. ``repair_design`` at placement and global route now fixes slew 25%
+  under the limit (``SLEW_MARGIN``, 240 ps); on that database 389 pins
+  stood over 240 ps and 13 over 288 ps.
+
+The ECO route also stops after twelve iterations instead of six, since the
+second route above had not reached the router's later iterations. None of
+these changes has run through routing yet.

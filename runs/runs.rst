@@ -156,3 +156,42 @@ steps are in the last two columns (earlier runs did not record them).
      - ``06_second_closure.rst``
      - ECO 45 min until the router stopped
      - 34.7 GB in the ECO's route
+   * - ECO on the second pass's routed block, commit ``8128251``
+     - 12
+     - ECO (patch rejected)
+     - +3.0 after the ECO, +0.2 before (its own timing of the extracted block)
+     - 0
+     - -3.1 after, -1.1 before, with the flow's 15 ps port margin
+     - 0
+     - 4,246, 99, 39, 5, 5 router violations
+     - 70,002 before the ECO, 43 changed
+     - not read
+     - ``07_release.rst``
+     - ECO about 45 min
+     - about 34 GB in the ECO's route
+   * - rebuild from a clean checkout at commit ``f846140``, with its ECO
+     - 12
+     - ECO (router stopped with DRT-1231, pin not looked up; patch rejected)
+     - +0.2 before the ECO
+     - 0
+     - -1.1 before the ECO, with the flow's 15 ps port margin
+     - 0
+     - detailed route 19,217 to 0 in six iterations; ECO 6,299, 229, then DRT-1231
+     - 70,002
+     - not read
+     - ``07_release.rst``
+     - synthesis 368 s, floorplan 183 s, global placement 1,011 s, placement 517 s, tree 472 s, global route 931 s, detailed route and fill 4,620 s, ECO about 53 min
+     - 32.4 GB in detailed route, 33.7 GB in the ECO's route
+   * - ECO of commit ``064840b`` on the rebuilt block
+     - 12
+     - ECO (route freed the pin and ran again; 180 violations left; patch rejected)
+     - +8.6 after the ECO, +0.2 before
+     - 0
+     - -2.2 after, -1.1 before, with the flow's 15 ps port margin
+     - 0
+     - 6,299, 229, DRT-1231; again 6,963, 488, 281, 191, 182, 180, 180
+     - 70,002 before the ECO, 43 changed
+     - not read
+     - ``07_release.rst``
+     - ECO about 100 min (two routes)
+     - 34.6 GB in the ECO's route

@@ -68,11 +68,16 @@ Open (each stands in `signoff/pending` with its figure and cause):
   within 8 um (51.1 ps at the tree with placement parasitics).
 - Slew at SS: 5 pins over 320 ps on one flop output that also feeds a scan
   input 27 um away, under the limit at global route.
-- Both are for the ECO stage, which now repairs slew, sizes up clock drivers
-  over 70 ps at SS, reroutes the nets near changed cells from their guides,
-  and releases the tree's spacing rule on kept nets. Its last trial stopped in
-  the route with DRT-1231 before the neighbours' rerouting was restored; the
-  present ECO has not yet run.
+- Four ECO attempts on the second pass's routed block (run record "ECO in
+  the chain and the release run") sized the clock gates and repaired the
+  slew, but none routed clean: two stopped with DRT-1231, one at 5 and one
+  at 180 router violations, and the last also left 11 pins over the slew
+  limit and FF hold 1.1 ps worse. Both misses are now fixed before routing:
+  the tree's repair sizes up every clock driver over 63 ps at SS with
+  placement parasitics, and repair_design fixes slew 25% under the limit.
+  These changes, and an ECO route of twelve iterations, have not yet run
+  through routing; the figures above are still those of commit `59e8bbd`,
+  whose routed block the rebuild at commit `f846140` reproduced.
 - The flow's own pre-route drop estimate (35% to 41%) uses the default
   switching activity, seven times the workload's cell power; sign-off's
   figure is the one to read (run record "Closure pass").
