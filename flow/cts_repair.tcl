@@ -120,18 +120,29 @@ proc slow_clock_drivers {target} {
   }
   return [dict keys $drivers]
 }
+# A larger gate loads its own clock pin more, so the driver above it can go over the target in turn: in
+# the first run of this step, 18 gates and buffers were sized, after which the eight ICGx8DC gates on each
+# of three BUFx8 leaf buffers read up to 73.5 ps at their clock pins. The sizing repeats, with the
+# parasitics estimated again, until no driver is left over the target, at most four passes.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set sized 0
-foreach name [slow_clock_drivers $::env(VSE_CLOCK_SLEW_TARGET)] {
-  set cell [get_cells $name]
-  set master [get_property $cell ref_name]
-  if {[dict exists $clock_larger $master]} {
-    replace_cell $cell [dict get $clock_larger $master]
-    incr sized
-    puts "CTS: clock driver $name from $master to [dict get $clock_larger $master]"
-  } else {
-    puts "CTS: clock driver $name ($master) has no larger size in the list"
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set pass_sized 0
+  foreach name [slow_clock_drivers $::env(VSE_CLOCK_SLEW_TARGET)] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {[dict exists $clock_larger $master]} {
+      replace_cell $cell [dict get $clock_larger $master]
+      incr pass_sized
+      puts "CTS: clock driver $name from $master to [dict get $clock_larger $master] (pass $pass)"
+    } else {
+      puts "CTS: clock driver $name ($master) has no larger size in the list (pass $pass)"
+    }
+  }
+  incr sized $pass_sized
+  if {$pass_sized == 0} {
+    break
   }
 }
 puts "CTS: $sized clock drivers sized up for clock pins over $::env(VSE_CLOCK_SLEW_TARGET) ps at SS"
