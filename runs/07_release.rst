@@ -152,5 +152,49 @@ two misses are therefore moved to their causes before routing, in commit
   stood over 240 ps and 13 over 288 ps.
 
 The ECO route also stops after twelve iterations instead of six, since the
-second route above had not reached the router's later iterations. None of
-these changes has run through routing yet.
+second route above had not reached the router's later iterations.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty
+build folder, every flow stage with 12 threads.
+
+**The tree at commit 1389505.** Synthesis, floorplan and placement ran at
+commit ``1389505``. The tree's new slew step sized 18 clock drivers (16 of the
+``u_config`` coefficient gates and ``u_vfilter/u_pipe_gate.u_icg_copy7`` from
+``ICGx5`` to ``ICGx8DC``, ``clkbuf_3_0_0_clk_root_regs`` from ``BUFx12`` to
+``BUFx16f``), and the tree's clock report read 55.2 ps of clock slew at TT
+with placement parasitics, 4.5 ps more than the tree of the second pass, at
+``u_config/g_phase[6].u_hcoef_gate.u_icg/CLK``. A probe of its clock-tree
+database listed the 28 clock pins over 60 ps at SS: the clock pins of the
+sized gates themselves, up to 73.5 ps, eight ``ICGx8DC`` on each of the
+``BUFx8`` leaf buffers ``clkbuf_leaf_31``, ``_32`` and ``_33``. The larger
+gates load their own driver more, and one pass of sizing did not look again.
+Extraction had put the second pass's worst clock pin 19% above its estimate
+at TT (60.8 against 51.1 ps), which would put 55.2 ps near 66 ps, so the run
+was stopped in global route, 55 minutes in.
+
+**The tree at commit d817c83.** The sizing now repeats, with the parasitics
+estimated again, until no driver is left over the target (at most four
+passes). From the same placement, it sized the same 18 drivers in its first
+pass and ``clkbuf_leaf_32_clk_root`` and ``clkbuf_leaf_33_clk_root`` from
+``BUFx8`` to ``BUFx12`` in its second; in the second and third passes
+``clkbuf_3_0_0_clk_root_regs``, already ``BUFx16f``, still had pins over the
+target; after the skew step (709 delay buffers) no clock pin read more than
+62.4 ps at SS. The tree's clock report::
+
+    clock slew                 62.4 ps at u_config/g_phase[5].u_hcoef_gate.u_icg/CLK, 8 of 10220 clock pins over 60 ps (the limit holds at TT)
+    clock slew                 47.6 ps at u_config/g_phase[5].u_hcoef_gate.u_icg/CLK, 0 of 10220 clock pins over 60 ps, meets the limit
+    insertion delay            333.7 ps (mean flop arrival), meets the limit of 350 ps
+    skew, flops and macros     63.0 ps, meets the limit of 80 ps
+
+(the first line at SS, the second at TT, both with placement parasitics). The
+tree's repair ended at +11.66 ps of setup and +8.03 ps of hold (3,158 hold
+buffers).
+
+**Placement and global route.** ``repair_design`` with the 25% slew margin
+found 23 slew violations after placement (5 resized, 31 buffers in 19 nets)
+and 37 at global route (75 buffers in 36 nets). Global route had no overflow;
+its repair took setup from -16.7 ps (``u_accum_rf/entries[71]``) to +7.44 ps
+and added 278 hold buffers for +10.0 ps of hold.

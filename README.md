@@ -110,7 +110,15 @@ each also on a bad input that it must fail. CI places without the
 placer's routability mode (321 s instead of 579 to 1,006 s at 12 threads):
 its checks judge constraints, taps, floorplan, scan and threshold voltages,
 not congestion, and the mode enters the placement stage's key, so a sign-off
-run never reuses a CI placement. Other targets:
+run never reuses a CI placement. CI takes about 32 minutes (1,944 s in the
+last CI run), against the 20 aimed at. A trial that also left out the
+placer's timing mode placed in 219 s and brought a local CI
+run to 22 minutes, but it failed the SLVT check: the timing mode's repair
+keeps buffers (64,982 cells after global placement instead of 61,057, with
+the same 17,513 SLVT cells), and without them the placed netlist read 28.68%
+SLVT against the 28% limit (26.95% with them). So CI keeps the timing
+mode; the SLVT share of the final database (27.21%) likewise rests on the
+buffers that repair adds. Other targets:
 
 | target | what it does |
 |---|---|
