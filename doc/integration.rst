@@ -7,10 +7,9 @@ it, time it at the top level and bring it up. Ports, registers and beat
 formats are in the interface description, and the arithmetic and floorplan in
 the specification.
 
-The block is not signed off yet. The figures come from the final database of
-the run record "Closure pass" unless marked *(earlier database)*, which were
-measured on the routed database of the run record "Routed block and the first
-whole sign-off run". All must be taken again from the release run.
+The block is not signed off: the release run's sign-off failed on one drc
+marker (see the README). Every figure here comes from the final database of
+that run (run record "ECO in the chain and the release run"), release 1.0.
 
 Views
 -----
@@ -18,7 +17,9 @@ Views
 ``make views`` writes the hand-off views under ``build/views/`` from the
 flow's final database. ``VIEWS_DB`` names another database (its GDS and SPEF
 are taken from beside it), and then no flow stage is run. Every view is
-listed with its size and SHA-256 in ``manifest.txt``.
+listed with its size and SHA-256 in ``manifest.txt`` once the read-back check
+passes; for release 1.0 it did not (see below), and the run record "ECO in the
+chain and the release run" lists each view's size and checksum instead.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +92,8 @@ corner and mode:
 ``m_axis_tdata[5]``, a model with the setup of ``s_axis_tvalid`` moved by
 20 ps, and a model cut in half. It passes only if the check fails on each.
 
-Largest differences from the views check:
+Largest differences from the views check of the release run, functional
+mode (model minus block; the shift mode gives the same late arrivals):
 
 .. list-table::
    :header-rows: 1
@@ -104,26 +106,36 @@ Largest differences from the views check:
      - OCV share, inputs
      - OCV share, outputs
    * - SS
-     - +0.01 ps
      - +0.00 ps
-     - -2.86 ps
-     - +45.4 ps (``m_axis_tvalid``)
-     - 29.7 ps
-     - 30.8 ps
+     - +0.00 ps
+     - **-6.03 ps** (``status_pass_active``)
+     - +151.3 ps (``m_axis_tvalid``)
+     - 28.4 ps
+     - 31.0 ps
    * - FF
      - +0.00 ps
      - +0.00 ps
-     - -2.33 ps
-     - +28.6 ps (``s_axis_tready``)
-     - 18.2 ps
-     - 18.8 ps
+     - **-7.05 ps** (``status_pass_active``)
+     - +97.1 ps (``m_axis_tvalid``)
+     - 17.2 ps
+     - 18.9 ps
    * - TT
      - +0.00 ps
      - +0.00 ps
-     - -2.58 ps
-     - +34.6 ps (``s_axis_tready``)
-     - 22.3 ps
-     - 23.1 ps
+     - **-5.81 ps** (``status_pass_active``)
+     - +116.6 ps (``m_axis_tvalid``)
+     - 21.2 ps
+     - 23.2 ps
+
+**The check fails** at every corner on two outputs, ``status_pass_active``
+and ``status_idle`` (-5.45 to -7.05 ps against the 5 ps limit), so
+``make views`` stops before its manifest. Their output register and output
+buffer sit about 55 um north of their pins on the south edge (register at
+y = 57.2 um, buffer at y = 55.6 um, pin at y = 0, read from the final
+database), so the buffer drives 20.9 ps of wire at FF, and the model's
+clock-to-output arc leaves part of that wire out. Every other late arrival is
+within 5 ps. Until this is fixed, the top should take the late arrival of
+the two status outputs from the flat netlist and SPEF, or add 7 ps to them.
 
 Outline and pins
 ----------------
@@ -188,49 +200,51 @@ insertion delay in the Liberty views (``min_clock_tree_path`` and
      - latest flop
      - mean flop arrival
    * - SS
-     - 257.0 ps
-     - 326.1 ps
-     - 309.7 ps
+     - 261.0 ps
+     - 319.5 ps
+     - 301.9 ps
    * - FF
-     - 175.5 ps
-     - 225.6 ps
-     - 208.0 ps
+     - 176.9 ps
+     - 221.1 ps
+     - 203.2 ps
 
-The mean flop arrival is from the flow's clock report at each corner, which
-counts the specification's driving cell on ``clk_core``. The limit on
+The arrivals are from the clock report of the final database with its SPEF
+at each corner (the project's own clock check), which counts the
+specification's driving cell on ``clk_core``. The limit on
 insertion is 350 ps.
 
 Timing
 ------
 
-Port budgets count from the mean clock arrival at the block's registers, and
-every port has its own register next to its pin.
+Port budgets count from the clock arrival at the block's port registers. Every
+stream port has its own register next to its pin; the status outputs'
+registers do not sit next to theirs (see Views above), which their budget
+absorbs.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - budget outside the block
-     - worst slack at SS, estimate
+     - worst setup slack at SS
    * - source stream inputs
      - 423 ps
-     - 198.2 ps
+     - 195.3 ps (``s_axis_tvalid``)
    * - ``s_axis_tready``
      - 423 ps
-     - 112.0 ps
+     - 171.4 ps
    * - ``m_axis_tready``
      - 376 ps
-     - 173.1 ps
+     - 180.2 ps
    * - subpixel stream outputs
      - 376 ps
-     - 179.5 ps
+     - 202.8 ps (``m_axis_tvalid``)
    * - status outputs
      - 330 ps
-     - 248.0 ps
+     - 323.0 ps (``status_off_line``)
 
-The slacks are estimates *(earlier database)* from the block's own port timing
-in the views check, with OCV, against the mean flop arrival at SS. The
-release figures are those of the sign-off timing report.
+The slacks are those of the sign-off command's timing of the release run, in
+the functional mode at SS with extracted parasitics and OCV.
 
 When timing the block through its Liberty view at the top, note that:
 
@@ -238,7 +252,7 @@ When timing the block through its Liberty view at the top, note that:
   table above (up to 30 ps at SS) as margin on each boundary path, or time
   the boundary flat with the netlist and SPEF;
 - the model carries only the late clock-to-output arc, so the early arrival
-  of an output can be far earlier than the view says (45 ps on
+  of an output can be far earlier than the view says (151 ps on
   ``m_axis_tvalid`` at SS, whose late path comes through the reset gate).
   Hold on the block's outputs must be checked flat, or with the early
   arrivals of the compare reports;
@@ -251,8 +265,9 @@ It must stay low for at least three cycles. The scan pins are static in
 functional mode and carry only a path delay of one period there, so the
 functional view has no arcs for ``scan_en`` and ``scan_mode``.
 
-``scan_en`` is buffered at its pin and drives a tree of 337 buffers to its
-9,818 loads, so its pin presents one buffer input.
+``scan_en`` is buffered at its pin and drives a tree of 367 buffers to its
+10,209 loads (flops and clock gates, counted on the final database), so its
+pin presents one buffer input.
 
 Power
 -----
@@ -266,10 +281,11 @@ apart over a 16 um pad. The top's grid should feed the straps the same way.
 The IR-drop budget of the block is the specification's 3% of the supply per
 rail, counted from its M9 pins. The top's own drop to the block adds to it.
 
-Power in the sustained workload is 53.9 mW at the typical corner. Of this,
-27.5 mW is the nine SRAMs at their given powers, an estimate, 9.0 mW is the
-clock and 0.3 mW is leakage. The same run read a static drop of 1.99% on
-``VDD`` and 2.17% on ``VSS``, within the 3% limit.
+Power in the sustained workload is 53.3 mW at the typical corner. Of this,
+27.5 mW is the nine SRAMs at their given powers, an estimate, 8.3 mW is the
+clock and 0.3 mW is leakage. The same run read a static drop of 2.24% on
+``VDD`` and 2.52% on ``VSS``, within the 3% limit, both worst at
+``clkbuf_3_7_0_clk_root`` near (130.0, 231.9) um.
 
 Reset
 -----

@@ -198,3 +198,253 @@ found 23 slew violations after placement (5 resized, 31 buffers in 19 nets)
 and 37 at global route (75 buffers in 36 nets). Global route had no overflow;
 its repair took setup from -16.7 ps (``u_accum_rf/entries[71]``) to +7.44 ps
 and added 278 hold buffers for +10.0 ps of hold.
+
+**Stage times.** Each step's wall time and peak memory, read from the logs
+by ``scripts/stage_times.py`` (the ECO and sign-off from their own lines and
+the files' times); synthesis, floorplan and placement ran at commit
+``1389505`` and were reused at ``38d5248``, whose keys they share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - peak memory
+   * - synthesis
+     - 348 s
+     - 0.8 GB
+   * - floorplan and grid
+     - 205 s
+     - 1.0 GB
+   * - global placement
+     - 1,115 s
+     - 1.8 GB
+   * - resize and detailed placement
+     - 468 s
+     - 1.4 GB
+   * - clock tree
+     - 504 s
+     - 1.8 GB
+   * - global route
+     - 1,057 s
+     - 2.8 GB
+   * - detailed route and fill
+     - 4,093 s
+     - 32.5 GB
+   * - ECO (extraction, repair, incremental route, extraction)
+     - about 48 min
+     - 35.6 GB
+   * - final (fill, merge, reports, GDS, SPEF, clock reports)
+     - about 15 min
+     - 4.6 GB
+   * - sign-off command, ``-j 8``
+     - about 38 min (drc 2,268 s)
+     - not read
+
+**Detailed route.** 18,893, 3,139, 2,593, 110 and 0 violations, in 4,062 s
+with 32.5 GB at most.
+
+**ECO.** The extracted block, with the flow's own constraints (port hold
+15 ps below the specification's minimum input delay), read::
+
+    ECO: before: slow setup -8.4; slow hold 3.6; fast setup 314.0; fast hold -10.1
+    ECO: before: 0 pins over the slew limit, 0 over the capacitance limit
+    ECO: before: 0 clock drivers with a clock pin over 70 ps at SS
+
+Both slew misses of the second pass were gone before the ECO. Setup missed
+by 8.4 ps in the register-file loop (``u_accum_rf/entries[718]``, 53
+endpoints), where global route's estimate had read +7.44 ps; hold at FF
+missed at a scan input (``u_warp/pixel_color[11][3]/SI``, -10.1 ps) and at a
+port register (``u_stream_in.port_beat[41]/D``, -6.9 ps against the flow's
+port margin). The repair sized 7 cells up and swapped the pins of one for
+setup (to +5.5 ps with the ECO's parasitics) and added 9 hold buffers::
+
+    ECO: 14 new or resized instances
+    ECO: 31 nets unrouted for the changed pins
+    ECO: 375 nets of neighbouring cells unrouted, their guides kept; guides of 3568 more nets saved
+    ECO: 217 more nets with routing within 1 um of a new or resized cell unrouted, their guides kept
+    ECO: 71165 routed nets keep their wires, 8 of them without their non-default rule
+
+The incremental route went from 4,325 violations to 365, 168, 21 and 0 (33
+minutes, 35.6 GB at most), and the patch was taken::
+
+    ECO: 0 router violations
+    ECO: after: 0 clock drivers with a clock pin over 70 ps at SS
+    ECO: before: slow setup -8.4; slow hold 3.6; fast setup 314.0; fast hold -10.1; 0 pins over the slew limit, 0 over the capacitance limit
+    ECO: after: slow setup 1.3; slow hold 26.2; fast setup 313.7; fast hold 4.5; 0 pins over the slew limit, 0 over the capacitance limit
+    ECO: patch taken
+
+This is the first ECO of the project to route clean and feed the final
+stage: 14 changed cells against 43 in the trials above, and none of them a
+clock gate. The ECO stage took 48 minutes in all.
+
+**Final database.** The clock report on the final database with its SPEF,
+at SS::
+
+    insertion delay            301.9 ps (mean flop arrival), meets the limit of 350 ps
+    skew, flops and macros     58.5 ps, meets the limit of 80 ps
+    clock slew                 59.5 ps at u_splat/u_slot_gate.u_icg_copy25/CLK, 0 of 10220 clock pins over 60 ps (the limit holds at TT)
+    Port registers: 85, worst offset from the mean 12.6 ps, meets the limit of 25 ps
+
+at TT::
+
+    insertion delay            237.7 ps (mean flop arrival), meets the limit of 350 ps
+    skew, flops and macros     48.8 ps, meets the limit of 80 ps
+    clock slew                 47.3 ps at u_config/g_phase[15].hcoef[12]$_DFF_P_/CLK, 0 of 10220 clock pins over 60 ps, meets the limit
+
+and at FF::
+
+    insertion delay            203.2 ps (mean flop arrival), meets the limit of 350 ps
+    skew, flops and macros     44.2 ps, meets the limit of 80 ps
+
+The worst clock pin at TT went from 60.8 ps in the second pass to 47.3 ps.
+
+**Sign-off.** The sign-off command (1.6d, ``-j 8``) on the final database,
+in ``make signoff`` at commit ``38d5248``, whose pending list was empty::
+
+    PASS  slack        36 of 36 items passed, 578 s
+    PASS  electrical   13 of 13 items passed, 576 s
+    PASS  clocks       10 of 10 items passed, 947 s
+    PASS  ir           2 of 2 items passed, 1184 s
+    PASS  routing      6 of 6 items passed, 1551 s
+    PASS  rtl          7 of 7 items passed, 1600 s
+    PASS  mutants      2 of 2 items passed, 1745 s
+    FAIL  drc          3 of 4 items passed, 2268 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL vse (not signed off): 27 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The one failing item::
+
+    rule/V1.S.2  1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (98.49, 177.83) in vse; stock blocks have none
+
+Its figures: setup +1.20 ps at SS (``u_accum_rf/entries[461]``), hold
++26.2 ps at SS, +13.4 ps at TT and +5.3 ps at FF (the same in shift mode);
+clock slew 47.27 ps at TT; worst slew 293.8 ps at SS against 320 ps, at the
+scan input that read 375.2 ps in the second pass; IR drop 2.24% on VDD and
+2.52% on VSS at 53.3 mW; 70,026 placed cells, 54.3% utilisation. The lock
+check was not applicable, since the clean checkout had no locked files
+beside it; ``signoff lock`` in the working checkout passed.
+
+The marker lies among six of the ``u_config`` coefficient clock gates
+(``g_phase[0]``, ``[1]``, ``[2]``, ``[8]``, ``[10]`` and ``[11]``, each
+``ICGx8DC`` after the tree's slew step, read from the final database), within
+3 um of each other and of the marker. The router does not hold this rule; it
+reported no violation. The shapes at the marker, read from the final GDS
+with KLayout: the marker box is (98.492, 177.817) to (98.496, 177.845) um,
+between a V1 cut inside the ``ICGx8DC`` cell itself, (98.474, 177.804) to
+(98.492, 177.822), and the cut of a router via ``VIA12`` whose metal starts
+at x = 98.496 um, 18 nm above it; their corners are about 18 nm apart
+against 23 nm. ``ICGx8DC`` carries V1 cuts and M2 of its own, and the router
+does not hold this corner rule against them. Whether the other sized gates
+have routed vias as close was not read; the deck's windows did not cover
+them all. It
+is not repaired in this run. A fix needs the router to keep its V1 cuts
+away from the cell's own: an obstruction over the internal cuts of the
+``ICGx8DC`` cells for the route, or an ECO that routes the nets at the marker
+again with such an obstruction; neither has been run. The deck judged 140 of
+the 696 windows, so the whole die may hold a few more.
+
+**Hand-off views.** ``make views`` on the final database (2 jobs of 2
+threads, beside the sign-off run) wrote every view and read each back: the
+abstract had 110 signal pins for 110 ports with its supply pins on M9, each
+Liberty view had 110 of 110 ports, and each linked under a generated top.
+The comparison of each model with the block's own timing failed at every
+corner, on the late arrival of two status outputs (model minus block,
+functional mode)::
+
+    func   max  arrival     39     -6.03  status_pass_active         30.97     (SS)
+    func   max  arrival     39     -7.05  status_pass_active         18.92     (FF)
+    func   max  arrival     39     -5.81  status_pass_active         23.18     (TT)
+    VIEWS ERROR: func: status_idle arrival (max) differs by -6.57 ps             (FF)
+    VIEWS FAIL: ff corner
+
+(the corner in brackets is added here). Setup and hold of every input are
+within 0.01 ps. ``status_pass_active``'s block path at FF ends in 20.93 ps
+from its output buffer ``output976`` to the pin; the register sits at
+(81.4, 57.2) um and the buffer at (84.5, 55.6) um, while the pin is at
+(85.1, 0) um on the south edge (read from the final database). The model's
+arc leaves part of that wire out. The views of the closure pass's database
+had compared within 2.9 ps; where its status registers sat was not read. Because the
+check failed, ``make views`` wrote no manifest; the views it wrote, with the
+first 16 hex digits of their SHA-256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - SHA-256 (first 16 digits)
+   * - ``vse.gds``
+     - 134,113,192
+     - ``c2c2e05327e5889e``
+   * - ``vse.lef``
+     - 19,365
+     - ``0f7d57d56982b355``
+   * - ``vse.v``
+     - 12,582,925
+     - ``697caa702e36c1e3``
+   * - ``vse.spef``
+     - 120,982,903
+     - ``3e922bffdf24c6f0``
+   * - ``vse_func.sdc``
+     - 3,068
+     - ``c66912ae77fa4a7a``
+   * - ``vse_shift.sdc``
+     - 1,343
+     - ``caab0254f0aaf111``
+   * - ``vse_ss.lib``
+     - 84,874
+     - ``6af0b1458660c49b``
+   * - ``vse_ff.lib``
+     - 84,718
+     - ``7ca19589d391b7ae``
+   * - ``vse_tt.lib``
+     - 84,805
+     - ``07946f6e28d9ce86``
+   * - ``vse_shift_ss.lib``
+     - 75,424
+     - ``135da459f0da1534``
+   * - ``vse_shift_ff.lib``
+     - 75,296
+     - ``9a6c646ae5b118c1``
+   * - ``vse_shift_tt.lib``
+     - 75,369
+     - ``11e3634d31d5b928``
+
+**Own checks.** All passed in the same ``make signoff``: the four-state
+reset, the workload figures (967 per mille of active cycles with four lane
+writes, the other 1,506 cycles 1,431 pixels wholly outside the line and 75 at
+a line end, none unexplained; 44,083 back-to-back entry updates), the scan
+shift through all eight chains on the final netlist (1,208 or 1,209 flops
+each), the SLVT share (27.16%), the floorplan check on the final database
+(41 passed, 0 failed), the clock report at SS, FF and TT, the register-file
+loop and the feed points::
+
+    register file area     1435.3 um2, 14.2% of the cell area
+    register file loop     1.2 ps from u_accum_rf/read_select[39]$_DFF_P_/QN (slow, every path that ends in the register file)
+    REGISTER FILE PASS: loop slack 1.2 ps from u_accum_rf/read_select[39]$_DFF_P_/QN
+
+``make signoff`` itself failed, on the sign-off verdict alone.
+
+**Release run.** The pending row for the marker, the figures that the run
+renewed in ``runs/signoff.csv`` and its picture were committed as ``92bca9d``,
+release 1.0; no flow stage's content key changed. ``signoff run
+signoff/vse.toml --release`` at that commit, on the same final database::
+
+    fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (98.49, 177.83) in vse; stock blocks have none [open: ...]
+    FAIL  drc          3 of 4 items passed, 1951 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL vse (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, levels
+
+(the pending row's text is shortened here). Every figure equals that of the
+sign-off run above. Both verdicts, with every check's line, are in
+``07_signoff_summary.txt``.
+
+Where the closure stands
+------------------------
+
+Closed by this run: clock slew at TT, slew at SS, and the ECO in the chain
+(its first clean patch). Open: the drc marker above, in ``signoff/pending``,
+after one run; and the hand-off views' check on two status outputs. The next
+run should keep the router's V1 cuts off the internal cuts of the sized
+``ICGx8DC`` gates, and place the status registers at their pins.

@@ -195,3 +195,29 @@ steps are in the last two columns (earlier runs did not record them).
      - ``07_release.rst``
      - ECO about 100 min (two routes)
      - 34.6 GB in the ECO's route
+   * - release run, clean checkout at commit ``1389505``, stopped in global route
+     - 12
+     - clock tree (18 clock drivers sized, but their leaf buffers at 73.5 ps of clock slew at SS, 55.2 ps at TT, estimated)
+     - +11.66 at the tree
+     - 0
+     - +8.41 at the tree
+     - not reached
+     - not reached
+     - not read
+     - not read
+     - ``07_release.rst``
+     - synthesis 348 s, floorplan 205 s, global placement 1,115 s, placement 468 s, tree 505 s
+     - 1.8 GB
+   * - release run, clean checkout at commit ``38d5248`` (tree of ``d817c83``), and the release run at ``92bca9d``
+     - 12
+     - sign-off: SIGNOFF FAIL on 1 drc marker; every other check passed; ECO patch taken
+     - +1.20 (-8.4 before the ECO)
+     - 0
+     - +5.29 (-10.1 before the ECO, with the flow's 15 ps port margin)
+     - 0
+     - 1 judged marker (V1.S.2) on 140 of 696 windows; router 18,893 to 0 in five iterations, ECO 4,325 to 0 in five
+     - 70,026
+     - 10,116.5
+     - ``07_release.rst``
+     - tree 504 s, global route 1,057 s, detailed route 4,062 s, ECO 48 min, final 11 min, sign-off 2,268 s (drc the longest)
+     - 32.5 GB in detailed route, 35.6 GB in the ECO's route

@@ -10,42 +10,50 @@ processor carries two copies, one per eye.
 
 ![vse final database: units coloured, macros named, pins by interface](runs/vse.png)
 
-The final database of the second closure pass (`runs/vse.png`, drawn by
+The final database of the release run (`runs/vse.png`, drawn by
 `scripts/layout_picture.py`): standard cells coloured by unit, the nine SRAM
 macros outlined and named, and the pins on the west, east and south edges
 marked by interface.
 
 ## Targets and results
 
-The figures come from the second closure pass (run record "Second closure
-pass" in `runs/`): `make signoff` from a clean checkout of commit `59e8bbd`,
-every flow stage with 12 threads, sign-off command 1.6d on the final database
-with extracted parasitics. Its ECO stage rejected its own patch (the
-incremental route stopped at 31 violations), so the final database is the
-routed one. The verdict is SIGNOFF FAIL: the block is **not signed off**, and
-release 1.0 has not been made. Two checks fail (clock slew at TT and slew at
-SS, both in `signoff/pending`); the slack and rtl checks failed only on the
-pending rows of the previous run, which are removed.
+Release 1.0 is commit `92bca9d`, and the block is **not signed off**: both
+the sign-off run of `make signoff` and the release run give SIGNOFF FAIL, on
+a single drc marker, which stands in `signoff/pending`. Every other check of
+the sign-off command passed, every own check in `make signoff` passed, and
+the hand-off views were written but their own check fails (below).
+
+The figures come from the release run (run record "ECO in the chain and the
+release run" in `runs/`): `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout with an empty build folder at commit `38d5248`, every flow stage with
+12 threads, and sign-off command 1.6d on the final database with extracted
+parasitics. Its ECO stage repaired setup and hold on the routed block and
+its patch routed clean, so the final database is the ECO's. Commit `92bca9d`
+differs from `38d5248` only in the figures that run renewed
+(`runs/signoff.csv`), its picture and the pending row, so the content keys of
+every flow stage are the same; `signoff run signoff/vse.toml --release` ran at
+it on the same final database.
 
 | target | limit | measured | run and stage |
 |---|---|---|---|
-| clock `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup WNS +0.16 ps, TNS 0 (register-file loop) | sign-off, final database |
-| hold | 8 ps uncertainty, every corner and mode | functional +22.9 SS, +14.0 TT, +4.8 FF; shift mode +14.5 SS, +14.0 TT, +4.8 FF | sign-off, final database |
-| register-file loop | one cycle, no exception | every path that ends in the register file: +0.2 ps from `read_select[4]`; 1,430.6 um2 = 14.2% of the cell area | own check on the final database |
-| insertion delay | at most 350 ps | 302.0 ps SS, 237.7 ps TT, 203.2 ps FF (mean flop arrival) | own clock report, final database and SPEF |
-| skew | at most 80 ps, flops and macros | 59.9 ps SS, 47.7 ps TT, 41.3 ps FF | own clock report |
-| port registers | within 25 ps of the mean arrival | 12.2 ps SS, 8.4 ps TT, 7.4 ps FF (sign-off: 12.2 ps functional, 16.1 ps shift) | own clock report and sign-off |
-| clock slew | 60 ps at TT | **60.8 ps on 4 of 9,669 pins (misses)** | sign-off and own clock report |
+| clock `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup WNS +1.20 ps, TNS 0 (register-file loop) | sign-off, final database |
+| hold | 8 ps uncertainty, every corner and mode | functional +26.2 SS, +13.4 TT, +5.3 FF; shift mode the same | sign-off, final database |
+| register-file loop | one cycle, no exception | every path that ends in the register file: +1.2 ps from `u_accum_rf/read_select[39]`; 1,435.3 um2 = 14.2% of the cell area | own check on the final database |
+| insertion delay | at most 350 ps | 301.9 ps SS, 237.7 ps TT, 203.2 ps FF (mean flop arrival) | own clock report, final database and SPEF |
+| skew | at most 80 ps, flops and macros | 58.5 ps SS, 48.8 ps TT, 44.2 ps FF | own clock report |
+| port registers | within 25 ps of the mean arrival | 12.6 ps SS, 11.3 ps TT, 11.4 ps FF (sign-off: 12.6 ps functional, 16.6 ps shift) | own clock report and sign-off |
+| clock slew | 60 ps at TT | 47.3 ps, no pin over | sign-off and own clock report |
 | throughput | at least 1000 pixels per kcycle | 1000 | sign-off bench |
 | line time | at most 16,396 cycles | 12,089 | sign-off bench |
 | four taps a cycle | every tap inside the line written | 967 per mille of active cycles with four lane writes; the rest are pixels outside the line (1,431) or at its end (75), none unexplained; 44,083 back-to-back entry updates | own workload check |
-| size | about 50,000 cells, at most 100,000 | 64,875 synthesised, 70,002 placed (without taps, fill, decap) | sign-off and own Vt check |
+| size | about 50,000 cells, at most 100,000 | 64,875 synthesised, 60,444 logic cells at sign-off, 70,026 placed (without taps, fill, decap) | sign-off |
 | outline | frozen die 66,303 to 66,304 um2 | 230.364 x 287.820 um = 66,303.4 um2, 54.3% utilization routed | sign-off placement and goals |
-| routing | no overflow, no DRC marker | no overflow; router and trace clean; no judged drc marker on 140 of the 696 windows | sign-off routing and drc |
-| electrical | Liberty's slew and capacitance limits | **5 pins over the 320 ps slew limit at SS, worst 375.2 ps (misses)**; none at TT or FF | sign-off |
-| static IR drop | at most 3% per rail | VDD 2.17%, VSS 2.57% at 53.4 mW | sign-off |
-| SLVT share | at most 28% of cells | 27.21% | own check, final database |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks, electrical (and the stale pending rows of slack and rtl) | sign-off, final database |
+| routing | no overflow, no DRC marker | no overflow; router and trace clean; **1 judged drc marker (V1.S.2) on 140 of the 696 windows (misses)** | sign-off routing and drc |
+| electrical | Liberty's slew and capacitance limits | no pin over; worst slew 293.8 ps at SS (limit 320) | sign-off |
+| static IR drop | at most 3% per rail | VDD 2.24%, VSS 2.52% at 53.3 mW | sign-off |
+| SLVT share | at most 28% of cells | 27.16% | own check, final database |
+| hand-off views | model within 5 ps of the block | **late arrival of `status_pass_active` and `status_idle` 5.5 to 7.1 ps early (misses)**; setup and hold within 0.01 ps | own views check |
+| sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF FAIL, drc only (its row is now pending); `signoff run --release`: SIGNOFF FAIL, drc only (28 passed, record among them) | sign-off, final database |
 
 ## Status
 
@@ -55,36 +63,39 @@ register file (setup), and the horizontal filter's column limit keeps its
 constant lowest bit out of a register (rtl). The outline is frozen at
 230.364 x 287.820 um and is written into the flow as numbers.
 
-Closed in the second closure pass: setup (-7.4 to +0.16 ps; repair may now
-size scan flops, and the register-file loop's select flops are SDFHx3 and
-SDFHx4), hold in both modes (the flow repairs port hold with a 15 ps margin
-for its different reference pin), and the rtl check (every register matches).
-Closed earlier and held: drc, IR drop, the `scan_en` tree, routing, equivalence,
-gate-level simulation, mutants and coverage.
+Closed in the release run: clock slew at TT (60.8 to 47.3 ps; the tree's
+repair sizes every clock driver over 63 ps at SS with placement parasitics,
+repeating until none is left), slew at SS (375.2 to 293.8 ps; repair_design
+fixes slew 25% under the limit at placement and global route), and the ECO in
+the chain (setup -8.4 to +1.3 ps and FF hold -10.1 to +4.5 ps with the flow's
+constraints, 14 changed cells, routed clean and taken). Held from earlier
+passes: setup, hold in both modes, IR drop, the `scan_en` tree, routing,
+equivalence, the rtl check, gate-level simulation, mutants and coverage.
 
-Open (each stands in `signoff/pending` with its figure and cause):
+Open:
 
-- Clock slew at TT: 60.8 ps on 4 pins behind clock gates that drive 32 flops
-  within 8 um (51.1 ps at the tree with placement parasitics).
-- Slew at SS: 5 pins over 320 ps on one flop output that also feeds a scan
-  input 27 um away, under the limit at global route.
-- Four ECO attempts on the second pass's routed block (run record "ECO in
-  the chain and the release run") sized the clock gates and repaired the
-  slew, but none routed clean: two stopped with DRT-1231, one at 5 and one
-  at 180 router violations, and the last also left 11 pins over the slew
-  limit and FF hold 1.1 ps worse. Both misses are now fixed before routing:
-  the tree's repair sizes up every clock driver over 63 ps at SS with
-  placement parasitics, and repair_design fixes slew 25% under the limit.
-  These changes, and an ECO route of twelve iterations, have not yet run
-  through routing; the figures above are still those of commit `59e8bbd`,
-  whose routed block the rebuild at commit `f846140` reproduced.
+- **drc** (in `signoff/pending`): one V1 corner-to-corner spacing marker
+  (V1.S.2) at (98.49, 177.83) um, among six of the `u_config` coefficient
+  clock gates that the tree's slew step sized from ICGx5 to ICGx8DC, within
+  3 um of each other. The marker lies between a V1 cut inside an `ICGx8DC`
+  cell and a router via 18 nm from it (23 nm required, corner to corner); the
+  router does not hold this rule and reported no violation. The deck judges
+  140 of the 696 windows, so the whole die may hold a few more. Not
+  repaired: a fix needs the router to keep its V1 cuts away from the cell's
+  own (an obstruction over them, or an ECO that routes the nets at the
+  marker again), then a run through routing and sign-off.
+- **Views check**: the timing models put the late arrival of
+  `status_pass_active` and `status_idle` 5.45 to 7.05 ps earlier than the
+  block's own timing (limit 5 ps), at every corner, so `make views` stops
+  before its manifest. The two status registers and their output buffers sit
+  about 55 um from their south-edge pins, and the model leaves part of that
+  wire (20.9 ps at FF) out of its arc. Every other arc is within 5 ps.
+- CI takes about 32 minutes against the 20 aimed at (see below).
 - The flow's own pre-route drop estimate (35% to 41%) uses the default
   switching activity, seven times the workload's cell power; sign-off's
   figure is the one to read (run record "Closure pass").
 - The Liberty views are nominal, without the 5% OCV of the block's
   constraints, and carry only the late clock-to-output (integration notes).
-  The integration notes' figures are from the closure pass's database and
-  were not taken again from the second closure pass.
 - One mutant survives: the reset of the splat's drain select. Nothing reads
   it before the next pass start reloads it, so no port can show it.
 - On a panel whose subpixel color follows the column, a slant that is not a
@@ -94,6 +105,10 @@ Open (each stands in `signoff/pending` with its figure and cause):
   the warp's divider pipeline and the filters (run record "First synthesis and the entry count").
 - The clock tree's cells are SLVT, not LVT as the plan first had it, since an
   LVT tree gave 407 ps of insertion (run record "First full pass").
+- The sign-off command's lock check was not applicable in the release run,
+  whose clean checkout had no locked files beside it to compare with;
+  `signoff lock` in the working checkout passed (0 of 1 locked files missing
+  or changed).
 
 ## Using the repository
 
@@ -117,7 +132,7 @@ run to 22 minutes, but it failed the SLVT check: the timing mode's repair
 keeps buffers (64,982 cells after global placement instead of 61,057, with
 the same 17,513 SLVT cells), and without them the placed netlist read 28.68%
 SLVT against the 28% limit (26.95% with them). So CI keeps the timing
-mode; the SLVT share of the final database (27.21%) likewise rests on the
+mode; the SLVT share of the final database (27.16%) likewise rests on the
 buffers that repair adds. Other targets:
 
 | target | what it does |
