@@ -90,7 +90,7 @@ Open:
   before its manifest. The two status registers and their output buffers sit
   about 55 um from their south-edge pins, and the model leaves part of that
   wire (20.9 ps at FF) out of its arc. Every other arc is within 5 ps.
-- CI takes about 32 minutes against the 20 aimed at (see below).
+- CI takes 26 to 32 minutes against the 20 aimed at (see below).
 - The flow's own pre-route drop estimate (35% to 41%) uses the default
   switching activity, seven times the workload's cell power; sign-off's
   figure is the one to read (run record "Closure pass").
@@ -125,8 +125,9 @@ each also on a bad input that it must fail. CI places without the
 placer's routability mode (321 s instead of 579 to 1,006 s at 12 threads):
 its checks judge constraints, taps, floorplan, scan and threshold voltages,
 not congestion, and the mode enters the placement stage's key, so a sign-off
-run never reuses a CI placement. CI takes about 32 minutes (1,944 s in the
-last CI run), against the 20 aimed at. A trial that also left out the
+run never reuses a CI placement. CI takes 26 to 32 minutes (1,944 s in the
+last CI run, 1,590 s in a local run of `.ci/run` on a clean checkout of the
+release record's commit with an empty HOME), against the 20 aimed at. A trial that also left out the
 placer's timing mode placed in 219 s and brought a local CI
 run to 22 minutes, but it failed the SLVT check: the timing mode's repair
 keeps buffers (64,982 cells after global placement instead of 61,057, with
