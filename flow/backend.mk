@@ -43,6 +43,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(VSE_FLOW)/route_global.tcl
 
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(VSE_FLOW)/route_decap.tcl
+# The V1 keepouts that route_decap.tcl puts around off-grid cuts come out after the route.
+export POST_DETAIL_ROUTE_TCL = $(VSE_FLOW)/route_keepout_end.tcl
+# Cells whose off-grid V1 cuts get a keepout for the router (flow/v1_keepout.tcl).
+export VSE_V1_KEEPOUT_CELLS = *
 export VSE_SUPPLY_VOLTAGE = $(VOLTAGE)
 # Decap is placed before detailed routing, so the fill after it is filler alone.
 export FILL_CELLS = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))

@@ -374,6 +374,9 @@ proc route_once {route_args} {
   set messages [utl::teeStringEnd]
   return [list $failed $message $messages]
 }
+# The router keeps off the cells' off-grid V1 cuts here too (flow/v1_keepout.tcl).
+source [file join $::env(VSE_FLOW) v1_keepout.tcl]
+vse_v1_keepout_add $::env(VSE_V1_KEEPOUT_CELLS)
 set attempt 0
 while {[lindex [set outcome [route_once $route_args]] 0]} {
   lassign $outcome -> message messages
@@ -417,6 +420,7 @@ while {[lindex [set outcome [route_once $route_args]] 0]} {
   }
   puts "ECO: the router stopped on $pin without an access point; $freed nets around it unrouted with their guides, route again"
 }
+vse_v1_keepout_remove
 foreach {net rule} $kept_ndr {
   $net setNonDefaultRule $rule
 }

@@ -35,7 +35,7 @@ FLOW_COMMON := flow/config.mk
 SYNTH_HASH := $(call text_hash,$(FLOW_TOOLS) $(SYNTH_DONT_USE) $(call flow_hash,$(FLOW_SOURCES) $(FLOW_COMMON) flow/vse_func.sdc flow/vse_flow.sdc flow/synth_keep.tcl))
 FLOORPLAN_HASH := $(call text_hash,$(SYNTH_HASH) $(FLOW_DONT_USE) $(call flow_hash,flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/supply_pins.tcl))
 GLOBAL_PLACE_HASH := $(call text_hash,$(strip $(FLOORPLAN_HASH) $(VSE_CI_PLACE) $(call flow_hash,flow/scan_stitch.tcl)))
-PLACE_HASH := $(call text_hash,$(GLOBAL_PLACE_HASH) $(call flow_hash,flow/place_repair.tcl flow/region_members.tcl))
+PLACE_HASH := $(call text_hash,$(GLOBAL_PLACE_HASH) $(call flow_hash,flow/place_repair.tcl flow/port_buffers.tcl flow/region_members.tcl))
 
 SYNTH_STAMP := $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)

@@ -29,3 +29,9 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set target [expr {round(0.01 * $core_area / $finger_area)}]
 insert_decap -target_cap $target -cells $decap_cells
 global_connect
+
+# V1 KEEPOUT
+# Off-grid V1 cuts inside the cells get a keepout for the router (flow/v1_keepout.tcl), which
+# flow/route_keepout_end.tcl takes out after the route.
+source [file join $::env(VSE_FLOW) v1_keepout.tcl]
+vse_v1_keepout_add $::env(VSE_V1_KEEPOUT_CELLS)

@@ -7,14 +7,14 @@ CTS_DONT_USE := $(filter-out BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL,$(FLOW_DONT_USE
 
 CTS_HASH := $(call text_hash,$(PLACE_HASH) $(CTS_DONT_USE) $(call flow_hash,flow/backend.mk flow/cts_trunk.tcl flow/cts_gates.tcl flow/cts_repair.tcl flow/region_legalise.tcl))
 GLOBAL_ROUTE_HASH := $(call text_hash,$(CTS_HASH) $(call flow_hash,flow/route_global.tcl))
-ROUTE_HASH := $(call text_hash,$(GLOBAL_ROUTE_HASH) $(call flow_hash,flow/route_decap.tcl))
+ROUTE_HASH := $(call text_hash,$(GLOBAL_ROUTE_HASH) $(call flow_hash,flow/route_decap.tcl flow/route_keepout_end.tcl flow/v1_keepout.tcl))
 # The ECO's margins (ps) over the extracted slack of each corner, below which it repairs.
 VSE_ECO_SETUP_MARGIN ?= 5
 VSE_ECO_HOLD_MARGIN ?= 5
 # The clock slew (ps) at SS that every register and gate clock pin is held under, for 60 ps at TT.
 VSE_ECO_CLOCK_SLEW ?= 70
 ECO_HASH := $(call text_hash,$(ROUTE_HASH) $(VSE_ECO_SETUP_MARGIN) $(VSE_ECO_HOLD_MARGIN) $(VSE_ECO_CLOCK_SLEW) \
-  $(call flow_hash,flow/eco_extract.tcl flow/eco.tcl flow/layer_rc.tcl))
+  $(call flow_hash,flow/eco_extract.tcl flow/eco.tcl flow/layer_rc.tcl flow/v1_keepout.tcl))
 FINAL_HASH := $(call text_hash,$(ECO_HASH) $(call flow_hash,flow/final_spef.tcl flow/layer_rc.tcl))
 
 CTS_STAMP := $(FLOW_STAMPS)/cts.$(CTS_HASH)
