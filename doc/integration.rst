@@ -19,7 +19,9 @@ flow's final database. ``VIEWS_DB`` names another database (its GDS and SPEF
 are taken from beside it), and then no flow stage is run. Every view is
 listed with its size and SHA-256 in ``manifest.txt`` once the read-back check
 passes; for release 1.0 it did not (see below), and the run record "ECO in the
-chain and the release run" lists each view's size and checksum instead.
+chain and the release run" lists each view's size and checksum instead. In the
+closure run of commit ``324d8dc`` it passed, and that run's record lists the
+manifest.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +94,10 @@ corner and mode:
 ``m_axis_tdata[5]``, a model with the setup of ``s_axis_tvalid`` moved by
 20 ps, and a model cut in half. It passes only if the check fails on each.
 
-Largest differences from the views check of the release run, functional
-mode (model minus block; the shift mode gives the same late arrivals):
+Largest differences from the views check of the closure run of commit
+``324d8dc`` (run record "V1 keepouts, port buffers at their pins, and the
+closure run"), functional mode (model minus block; the shift mode's largest
+late arrival is -0.94 ps at SS, on ``m_axis_tvalid``):
 
 .. list-table::
    :header-rows: 1
@@ -108,34 +112,32 @@ mode (model minus block; the shift mode gives the same late arrivals):
    * - SS
      - +0.00 ps
      - +0.00 ps
-     - **-6.03 ps** (``status_pass_active``)
-     - +151.3 ps (``m_axis_tvalid``)
-     - 28.4 ps
-     - 31.0 ps
+     - -0.69 ps (``status_idle``)
+     - +141.3 ps (``m_axis_tvalid``)
+     - 28.1 ps
+     - 30.9 ps
    * - FF
      - +0.00 ps
      - +0.00 ps
-     - **-7.05 ps** (``status_pass_active``)
-     - +97.1 ps (``m_axis_tvalid``)
-     - 17.2 ps
+     - -0.71 ps (``status_view[2]``)
+     - +87.9 ps (``m_axis_tvalid``)
+     - 17.0 ps
      - 18.9 ps
    * - TT
+     - -0.01 ps
      - +0.00 ps
-     - +0.00 ps
-     - **-5.81 ps** (``status_pass_active``)
-     - +116.6 ps (``m_axis_tvalid``)
-     - 21.2 ps
+     - -0.70 ps (``status_idle``)
+     - +107.0 ps (``m_axis_tvalid``)
+     - 21.0 ps
      - 23.2 ps
 
-**The check fails** at every corner on two outputs, ``status_pass_active``
-and ``status_idle`` (-5.45 to -7.05 ps against the 5 ps limit), so
-``make views`` stops before its manifest. Their output register and output
-buffer sit about 55 um north of their pins on the south edge (register at
-y = 57.2 um, buffer at y = 55.6 um, pin at y = 0, read from the final
-database), so the buffer drives 20.9 ps of wire at FF, and the model's
-clock-to-output arc leaves part of that wire out. Every other late arrival is
-within 5 ps. Until this is fixed, the top should take the late arrival of
-the two status outputs from the flat netlist and SPEF, or add 7 ps to them.
+The check passes at every corner and writes the manifest. Every port's
+buffer that lay more than 5 um from its pin after global placement now sits
+beside it (``flow/port_buffers.tcl``); in release 1.0 the output buffers of
+``status_pass_active`` and ``status_idle`` stood 56 um from their pins, and
+the models put those two late arrivals 5.5 to 7.1 ps early, which failed the
+check. The release 1.0 views are therefore off by up to 7.1 ps on those two
+outputs; the views of the closure run are not a release.
 
 Outline and pins
 ----------------
@@ -217,9 +219,10 @@ Timing
 ------
 
 Port budgets count from the clock arrival at the block's port registers. Every
-stream port has its own register next to its pin; the status outputs'
-registers do not sit next to theirs (see Views above), which their budget
-absorbs.
+stream port has its own register next to its pin. In release 1.0 the status
+outputs' registers and output buffers sat 56 um from their pins, which their
+budget absorbs; from commit ``324d8dc`` on, every port buffer sits beside its
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +256,8 @@ When timing the block through its Liberty view at the top, note that:
   the boundary flat with the netlist and SPEF;
 - the model carries only the late clock-to-output arc, so the early arrival
   of an output can be far earlier than the view says (151 ps on
-  ``m_axis_tvalid`` at SS, whose late path comes through the reset gate).
+  ``m_axis_tvalid`` at SS in release 1.0, 141 ps in the closure run, whose
+  late path comes through the reset gate).
   Hold on the block's outputs must be checked flat, or with the early
   arrivals of the compare reports;
 - setup and hold arcs refer to ``clk_core`` at the block's pin and need the

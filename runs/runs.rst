@@ -221,3 +221,29 @@ steps are in the last two columns (earlier runs did not record them).
      - ``07_release.rst``
      - tree 504 s, global route 1,057 s, detailed route 4,062 s, ECO 48 min, final 11 min, sign-off 2,268 s (drc the longest)
      - 32.5 GB in detailed route, 35.6 GB in the ECO's route
+   * - drc draws on the release run's GDS, ``--only drc --seed 11`` and ``--seed 12``
+     - 12
+     - sign-off drc alone: seed 11 found the release run's V1.S.2 marker again, seed 12 nothing
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 1 / 0 judged markers on 140 windows each
+     - 70,026
+     - 10,116.5
+     - ``08_keepouts_and_port_buffers.rst``
+     - 4,953 s and 4,899 s, side by side
+     - not read
+   * - closure run: build begun empty at ``aab3737``, flow of ``324d8dc`` from placement on, sign-off again at ``e7faa26``
+     - 12
+     - sign-off: SIGNOFF PASS at ``e7faa26`` (at ``324d8dc`` FAIL only on the stale pending row); own clock check fails on skew at SS (90.0 ps); ECO patch rejected (562 router violations)
+     - +1.17 (+1.2 before the ECO)
+     - 0
+     - +4.51 (-5.4 in the ECO with the flow's 15 ps port margin)
+     - 0
+     - 0 judged markers on 140 of 696 windows, and 0 on the draw of seed 11; router 19,049 to 0 in six iterations
+     - 70,552
+     - 10,165.3
+     - ``08_keepouts_and_port_buffers.rst``
+     - global placement 1,097 s, tree 574 s, global route 1,205 s, detailed route 3,779 s, ECO 59 min (rejected), final 16 min, sign-off about 38 min (drc 2,024 s)
+     - 32.9 GB in detailed route; 34.6 GB for the whole ``make signoff``

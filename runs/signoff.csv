@@ -1,16 +1,16 @@
 name,figure,value
 vse,bench_line_cycles,12089
 vse,bench_pixels_per_kcycle,1000
-vse,cell_area_um2,10116.5
+vse,cell_area_um2,10165.3
 vse,core_area_um2,65188.8
 vse,die_area_um2,66303.4
 vse,excepted_endpoints,34
 vse,exceptions,6
-vse,hold_slack_ns,0.005285
+vse,hold_slack_ns,0.004509
 vse,max_delays_ns,0.941
 vse,period_ns,0.941
-vse,power_mw,53.28
-vse,setup_slack_ns,0.001198
+vse,power_mw,53.6418
+vse,setup_slack_ns,0.001167
 vse,synth_cells,64875
-vse,timed_endpoints,43539
-vse,wire_length_um,546733
+vse,timed_endpoints,43537
+vse,wire_length_um,548785

@@ -10,50 +10,51 @@ processor carries two copies, one per eye.
 
 ![vse final database: units coloured, macros named, pins by interface](runs/vse.png)
 
-The final database of the release run (`runs/vse.png`, drawn by
+The final database of the closure run (`runs/vse.png`, drawn by
 `scripts/layout_picture.py`): standard cells coloured by unit, the nine SRAM
 macros outlined and named, and the pins on the west, east and south edges
 marked by interface.
 
 ## Targets and results
 
-Release 1.0 is commit `92bca9d`, and the block is **not signed off**: both
-the sign-off run of `make signoff` and the release run give SIGNOFF FAIL, on
-a single drc marker, which stands in `signoff/pending`. Every other check of
-the sign-off command passed, every own check in `make signoff` passed, and
-the hand-off views were written but their own check fails (below).
+Release 1.0 is commit `92bca9d`, and it is **not signed off**: its sign-off
+run and its release run gave SIGNOFF FAIL on a single drc marker (run record
+"ECO in the chain and the release run"). The committed flow has moved on
+since: the closure run below fixed that marker and the hand-off views, and
+missed the clock skew at SS, so the block is still **not signed off**, and no
+later release has been made.
 
-The figures come from the release run (run record "ECO in the chain and the
-release run" in `runs/`): `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout with an empty build folder at commit `38d5248`, every flow stage with
-12 threads, and sign-off command 1.6d on the final database with extracted
-parasitics. Its ECO stage repaired setup and hold on the routed block and
-its patch routed clean, so the final database is the ECO's. Commit `92bca9d`
-differs from `38d5248` only in the figures that run renewed
-(`runs/signoff.csv`), its picture and the pending row, so the content keys of
-every flow stage are the same; `signoff run signoff/vse.toml --release` ran at
-it on the same final database.
+The figures come from the closure run (run record "V1 keepouts, port buffers
+at their pins, and the closure run" in `runs/`): `make signoff` in a checkout
+whose build folder began empty, at commit `324d8dc` from placement on
+(synthesis, floorplan and global placement have the same content keys at
+`aab3737`, where the build began), every flow stage with 12 threads, and sign-off
+command 1.6d on the final database with extracted parasitics. Sign-off then ran again on the
+same final database in `make signoff SIGNOFF_ARGS=--record` at commit
+`e7faa26`, which only empties `signoff/pending`; that second run's verdict
+and figures are the ones below. The ECO stage's patch did not route clean in
+this run, so the final database is the routed one.
 
 | target | limit | measured | run and stage |
 |---|---|---|---|
-| clock `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup WNS +1.20 ps, TNS 0 (register-file loop) | sign-off, final database |
-| hold | 8 ps uncertainty, every corner and mode | functional +26.2 SS, +13.4 TT, +5.3 FF; shift mode the same | sign-off, final database |
-| register-file loop | one cycle, no exception | every path that ends in the register file: +1.2 ps from `u_accum_rf/read_select[39]`; 1,435.3 um2 = 14.2% of the cell area | own check on the final database |
-| insertion delay | at most 350 ps | 301.9 ps SS, 237.7 ps TT, 203.2 ps FF (mean flop arrival) | own clock report, final database and SPEF |
-| skew | at most 80 ps, flops and macros | 58.5 ps SS, 48.8 ps TT, 44.2 ps FF | own clock report |
-| port registers | within 25 ps of the mean arrival | 12.6 ps SS, 11.3 ps TT, 11.4 ps FF (sign-off: 12.6 ps functional, 16.6 ps shift) | own clock report and sign-off |
-| clock slew | 60 ps at TT | 47.3 ps, no pin over | sign-off and own clock report |
+| clock `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup WNS +1.17 ps, TNS 0 | sign-off, final database |
+| hold | 8 ps uncertainty, every corner and mode | functional +19.8 SS, +11.6 TT, +4.5 FF; shift mode the same | sign-off, final database |
+| register-file loop | one cycle, no exception | every path that ends in the register file: +1.2 ps from `u_accum_rf/read_select[4]`; 1,435.2 um2 = 14.1% of the cell area | own check on the final database |
+| insertion delay | at most 350 ps | 304.8 ps SS, 240.1 ps TT, 205.4 ps FF (mean flop arrival) | own clock report, final database and SPEF |
+| skew | at most 80 ps, flops and macros | **90.0 ps SS (misses)**, 72.6 ps TT, 63.5 ps FF | own clock report |
+| port registers | within 25 ps of the mean arrival | 17.3 ps SS, 16.9 ps TT, 17.1 ps FF | own clock report |
+| clock slew | 60 ps at TT | 49.4 ps (sign-off); 49.4 ps in the own report, no pin over | sign-off and own clock report |
 | throughput | at least 1000 pixels per kcycle | 1000 | sign-off bench |
 | line time | at most 16,396 cycles | 12,089 | sign-off bench |
 | four taps a cycle | every tap inside the line written | 967 per mille of active cycles with four lane writes; the rest are pixels outside the line (1,431) or at its end (75), none unexplained; 44,083 back-to-back entry updates | own workload check |
-| size | about 50,000 cells, at most 100,000 | 64,875 synthesised, 60,444 logic cells at sign-off, 70,026 placed (without taps, fill, decap) | sign-off |
-| outline | frozen die 66,303 to 66,304 um2 | 230.364 x 287.820 um = 66,303.4 um2, 54.3% utilization routed | sign-off placement and goals |
-| routing | no overflow, no DRC marker | no overflow; router and trace clean; **1 judged drc marker (V1.S.2) on 140 of the 696 windows (misses)** | sign-off routing and drc |
-| electrical | Liberty's slew and capacitance limits | no pin over; worst slew 293.8 ps at SS (limit 320) | sign-off |
-| static IR drop | at most 3% per rail | VDD 2.24%, VSS 2.52% at 53.3 mW | sign-off |
-| SLVT share | at most 28% of cells | 27.16% | own check, final database |
-| hand-off views | model within 5 ps of the block | **late arrival of `status_pass_active` and `status_idle` 5.5 to 7.1 ps early (misses)**; setup and hold within 0.01 ps | own views check |
-| sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF FAIL, drc only (its row is now pending); `signoff run --release`: SIGNOFF FAIL, drc only (28 passed, record among them) | sign-off, final database |
+| size | about 50,000 cells, at most 100,000 | 64,875 synthesised, 60,444 logic cells at sign-off, 70,552 placed (without taps, fill, decap) | sign-off |
+| outline | frozen die 66,303 to 66,304 um2 | 230.364 x 287.820 um = 66,303.4 um2, 54.4% utilization routed | sign-off placement and goals |
+| routing | no overflow, no DRC marker | no overflow; router and trace clean; no judged drc marker on 140 of the 696 windows, nor on a second draw of 140 (the draw that had held the release marker, `--seed 11`) | sign-off routing and drc |
+| electrical | Liberty's slew and capacitance limits | no pin over | sign-off |
+| static IR drop | at most 3% per rail | 2.41% worst rail at 53.6 mW | sign-off |
+| SLVT share | at most 28% of cells | 27.11% | own check, final database |
+| hand-off views | model within 5 ps of the block | within 0.94 ps (late arrival of `m_axis_tvalid`, shift mode, SS); setup and hold within 0.01 ps | own views check |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed) at `e7faa26` on the final database; the first run at `324d8dc` failed only on the stale pending row of the release marker | sign-off, final database |
 
 ## Status
 
@@ -63,41 +64,42 @@ register file (setup), and the horizontal filter's column limit keeps its
 constant lowest bit out of a register (rtl). The outline is frozen at
 230.364 x 287.820 um and is written into the flow as numbers.
 
-Closed in the release run: clock slew at TT (60.8 to 47.3 ps; the tree's
-repair sizes every clock driver over 63 ps at SS with placement parasitics,
-repeating until none is left), slew at SS (375.2 to 293.8 ps; repair_design
-fixes slew 25% under the limit at placement and global route), and the ECO in
-the chain (setup -8.4 to +1.3 ps and FF hold -10.1 to +4.5 ps with the flow's
-constraints, 14 changed cells, routed clean and taken). Held from earlier
-passes: setup, hold in both modes, IR drop, the `scan_en` tree, routing,
-equivalence, the rtl check, gate-level simulation, mutants and coverage.
+Closed in the closure run: the drc marker of release 1.0 (the router now
+keeps 23 nm from every off-grid V1 cut inside the cells, by obstructions that
+stand only during each route; a probe read 0 router cuts within reach of
+those cuts, against 21 in release 1.0), and the hand-off views (every port
+buffer now sits beside its pin; every model is within 1 ps of the block).
+Closed in release 1.0 and held: clock slew at TT, slew at SS, setup, hold in
+both modes, IR drop, the `scan_en` tree, routing, equivalence, the rtl check,
+gate-level simulation, mutants and coverage.
 
 Open:
 
-- **drc** (in `signoff/pending`): one V1 corner-to-corner spacing marker
-  (V1.S.2) at (98.49, 177.83) um, among six of the `u_config` coefficient
-  clock gates that the tree's slew step sized from ICGx5 to ICGx8DC, within
-  3 um of each other. The marker lies between a V1 cut inside an `ICGx8DC`
-  cell and a router via 18 nm from it (23 nm required, corner to corner); the
-  router does not hold this rule and reported no violation. The deck judges
-  140 of the 696 windows, so the whole die may hold a few more. Not
-  repaired: a fix needs the router to keep its V1 cuts away from the cell's
-  own (an obstruction over them, or an ECO that routes the nets at the
-  marker again), then a run through routing and sign-off.
-- **Views check**: the timing models put the late arrival of
-  `status_pass_active` and `status_idle` 5.45 to 7.05 ps earlier than the
-  block's own timing (limit 5 ps), at every corner, so `make views` stops
-  before its manifest. The two status registers and their output buffers sit
-  about 55 um from their south-edge pins, and the model leaves part of that
-  wire (20.9 ps at FF) out of its arc. Every other arc is within 5 ps.
+- **Clock skew at SS**: 90.0 ps against 80 ps in the own clock report of the
+  final database (72.6 ps at TT, 63.5 ps at FF), so `make signoff` fails on
+  its own checks. One register, `u_config/word_count[1]`, which launches into
+  clock-gate enables, hangs on an inner buffer of the register tree
+  (`clkbuf_3_2_0_clk_root_regs`), 22.7 ps ahead of the next clock pin at the
+  tree; the tree's skew step keeps such launchers early on purpose and gave
+  it no delay buffer. Release 1.0 had 58.5 ps. A fix needs a run from the
+  tree on.
+- **ECO**: the patch of this run (6 changed cells, for -5.4 ps of FF hold at
+  the port register `u_stream_in.port_beat[41]` with the flow's 15 ps port
+  margin) stalled at 562 router violations and was rejected, so the final
+  database is the routed one; the sign-off command's hold, with the
+  specification's port budget, passed there.
+- The drc deck judges 140 of the 696 windows in each draw; two draws passed
+  in the closure run, and the other windows were not checked.
 - CI takes 26 to 32 minutes against the 20 aimed at (see below).
 - The flow's own pre-route drop estimate (35% to 41%) uses the default
   switching activity, seven times the workload's cell power; sign-off's
   figure is the one to read (run record "Closure pass").
 - The Liberty views are nominal, without the 5% OCV of the block's
   constraints, and carry only the late clock-to-output (integration notes).
-- One mutant survives: the reset of the splat's drain select. Nothing reads
-  it before the next pass start reloads it, so no port can show it.
+- One mutant survives: the lost reset condition of the splat's drain select.
+  Nothing reads it before the next pass start reloads it, so no port can
+  show it, and the sign-off command's proof did not settle it within its
+  time.
 - On a panel whose subpixel color follows the column, a slant that is not a
   multiple of half a pixel puts some channels on columns of another color
   (design review S-2). Fixing it needs three times the line memory.
@@ -105,10 +107,9 @@ Open:
   the warp's divider pipeline and the filters (run record "First synthesis and the entry count").
 - The clock tree's cells are SLVT, not LVT as the plan first had it, since an
   LVT tree gave 407 ps of insertion (run record "First full pass").
-- The sign-off command's lock check was not applicable in the release run,
-  whose clean checkout had no locked files beside it to compare with;
-  `signoff lock` in the working checkout passed (0 of 1 locked files missing
-  or changed).
+- The sign-off command's lock check was not applicable in a clean checkout
+  with no locked files beside it; `signoff lock` in the working checkout
+  passed.
 
 ## Using the repository
 
@@ -133,8 +134,11 @@ run to 22 minutes, but it failed the SLVT check: the timing mode's repair
 keeps buffers (64,982 cells after global placement instead of 61,057, with
 the same 17,513 SLVT cells), and without them the placed netlist read 28.68%
 SLVT against the 28% limit (26.95% with them). So CI keeps the timing
-mode; the SLVT share of the final database (27.16%) likewise rests on the
-buffers that repair adds. Other targets:
+mode; the SLVT share of the final database (27.11% in the closure run)
+likewise rests on the buffers that repair adds. A trial with one timing
+reweighting of the placer instead of two took 653 s against 601 s, with a
+detailed route running beside it, and passed the SLVT check (27.23%); it
+gained nothing measurable and was not committed. Other targets:
 
 | target | what it does |
 |---|---|
