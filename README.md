@@ -21,8 +21,10 @@ Release 1.0 is commit `92bca9d`, and it is **not signed off**: its sign-off
 run and its release run gave SIGNOFF FAIL on a single drc marker (run record
 "ECO in the chain and the release run"). The committed flow has moved on
 since: the closure run below fixed that marker and the hand-off views, and
-missed the clock skew at SS, so the block is still **not signed off**, and no
-later release has been made.
+the sign-off command gave **SIGNOFF PASS** on its final database for the
+first time; but the project's own clock check misses the skew limit at SS,
+so the block is still **not signed off**, and no later release has been
+made.
 
 The figures come from the closure run (run record "V1 keepouts, port buffers
 at their pins, and the closure run" in `runs/`): `make signoff` in a checkout
