@@ -30,6 +30,11 @@ export VSE_SKEW_BUFFER = BUFx8_ASAP7_75t_SL
 export VSE_MACRO_CLOCK_LEAD = 20
 # Port registers that launch into clock-gate enables aim this many ps before the target.
 export VSE_LAUNCH_LEAD = 20
+# Other registers that launch into clock-gate enables stay early, but not more than this many ps before the
+# target: the skew limit is 80 ps and the latest sinks arrive about 13 ps after the target, so a launcher
+# earlier than that would set the skew by itself (u_config/word_count[1], alone on an inner net of the
+# tree, arrived 89 ps before the target and made the tree's skew 90 ps at SS in the closure run).
+export VSE_LAUNCH_FLOOR = 60
 # The arrival percentile that the leaf nets are balanced to, and how many ps early a leaf net may be.
 # Balancing to the median left the stall broadcast launched 115 ps after the stage clock gates that it
 # enables (-65 ps), so nearly every net is brought up to the 90th percentile instead.

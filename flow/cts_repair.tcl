@@ -1,4 +1,4 @@
-global macro_clock_pins goal leading_nets
+global macro_clock_pins goal leading_nets launcher_nets origin
 set block [ord::get_db_block]
 
 proc is_buffer {inst} {
@@ -262,9 +262,10 @@ if {$moved} {
 }
 # GATE ENABLE LAUNCHERS
 # A clock gate checks its enable at its own clock pin, one gate delay ahead of the flops it drives. The
-# registers that launch into gate enables (the output stall and the synchronised reset above all) get no
-# delay buffer, so that they stay early against the gates. Port registers are balanced all the same,
-# since their budgets count from the mean arrival, but those that launch into gate enables aim
+# registers that launch into gate enables (the output stall and the synchronised reset above all) stay
+# early against the gates: they aim VSE_LAUNCH_FLOOR ahead of the target, so only one that lies further
+# ahead than that gets a delay buffer, wherever it hangs in the tree. Port registers are balanced all the
+# same, since their budgets count from the mean arrival, but those that launch into gate enables aim
 # VSE_LAUNCH_LEAD ahead of the target, near the mean.
 set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
 set launcher_nets {}
@@ -286,20 +287,33 @@ dict for {net pins} [sink_arrivals] {
     }
   }
 }
-puts "CTS: [llength $gate_enables] gate enables, launched from [dict size $launcher_nets] leaf nets kept early"
+puts "CTS: [llength $gate_enables] gate enables, launched from [dict size $launcher_nets] nets kept early, up to $::env(VSE_LAUNCH_FLOOR) ps"
+
+# A net that a delay buffer creates keeps the target of the net it was split from.
+set origin {}
+proc origin_net {net} {
+  if {[dict exists $::origin $net]} {
+    return [dict get $::origin $net]
+  }
+  return $net
+}
 
 proc net_target {net pins} {
+  set net [origin_net $net]
   if {[macro_pins $pins]} {
     return [expr {$::goal - $::env(VSE_MACRO_CLOCK_LEAD)}]
   }
   if {[dict exists $::leading_nets $net]} {
     return [expr {$::goal - $::env(VSE_LAUNCH_LEAD)}]
   }
+  if {[dict exists $::launcher_nets $net]} {
+    return [expr {$::goal - $::env(VSE_LAUNCH_FLOOR)}]
+  }
   return $::goal
 }
 
 set added {}
-set blocked $launcher_nets
+set blocked {}
 for {set round 1} {$round <= 5} {incr round} {
   set arrivals [sink_arrivals]
   set times {}
@@ -335,6 +349,7 @@ for {set round 1} {$round <= 5} {incr round} {
       -location [pin_centre $pins] -buffer_name clk_delay -net_name clk_delay_net]
     set output [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
     dict set added $output [list [get_full_name $buffer] $net]
+    dict set origin $output [origin_net $net]
   }
   puts [format "CTS: skew round %d, target %.1f ps, arrivals %.1f to %.1f ps, %d delay buffers added, %d taken out" \
     $round $goal [lindex $times 0] [lindex $times end] [dict size $added] [llength $late]]
