@@ -289,7 +289,10 @@ dict for {net pins} [sink_arrivals] {
 }
 puts "CTS: [llength $gate_enables] gate enables, launched from [dict size $launcher_nets] nets kept early, up to $::env(VSE_LAUNCH_FLOOR) ps"
 
-# A net that a delay buffer creates keeps the target of the net it was split from.
+# A net that a delay buffer creates keeps the launcher floor of the net it was split from, so that a
+# launcher is raised only up to it. Port-register and macro nets that a buffer splits aim at the target
+# itself from then on: with their lead kept on the split nets too (commit be510f7), the closure run's
+# placed database put the output port registers 25.2 ps before the mean arrival at SS (limit 25 ps).
 set origin {}
 proc origin_net {net} {
   if {[dict exists $::origin $net]} {
@@ -299,14 +302,13 @@ proc origin_net {net} {
 }
 
 proc net_target {net pins} {
-  set net [origin_net $net]
   if {[macro_pins $pins]} {
     return [expr {$::goal - $::env(VSE_MACRO_CLOCK_LEAD)}]
   }
   if {[dict exists $::leading_nets $net]} {
     return [expr {$::goal - $::env(VSE_LAUNCH_LEAD)}]
   }
-  if {[dict exists $::launcher_nets $net]} {
+  if {[dict exists $::launcher_nets [origin_net $net]]} {
     return [expr {$::goal - $::env(VSE_LAUNCH_FLOOR)}]
   }
   return $::goal
