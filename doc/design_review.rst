@@ -128,7 +128,9 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Port registers within 25 ps of the mean arrival.
      - clock tree record, own latency report; on the final database with
        extracted parasitics 10.6 ps at SS and 8.3 ps at FF (run record
-       "Routed block and the first whole sign-off run")
+       "Routed block and the first whole sign-off run"); 15.5 ps at SS and
+       11.9 ps at FF in the release run of 1.1 (run record "Launcher floor
+       in the clock tree, and the release run of 1.1")
    * - R2-1
      - A fixed lead bounds the disparity range of a pass to about 13 pixels at
        16 entries, so a smooth slope from 0 to 40 pixels lost 60% of the line.
@@ -223,7 +225,9 @@ that covers it. Bench runs are named by their ``+test`` argument.
        its worst start point and the register file's share of the cell area.
        The tap-entry select is registered inside the register file, in two
        copies.
-     - own register-file check on the final database
+     - own register-file check on the final database: +5.3 ps from
+       ``u_accum_rf/read_select[0]``, 14.1% of the cell area, in the release
+       run of 1.1
    * - R3-2
      - The outline was recomputed from the netlist at every floorplan, so a
        netlist change after freeze would move the die.
@@ -240,6 +244,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
    * - R3-4
      - Detailed routing ran with 14 threads while the Makefile pinned 8.
      - low
-     - One count, 12 threads, for every flow stage and the sign-off run; wall
-       time and peak memory of each stage are in the run table.
+     - One pinned count for every flow stage, 12 threads
+       (``FLOW_THREADS``), and one for the sign-off command in the sign-off
+       and release runs, 8 jobs (``SIGNOFF_CORES``); wall time and peak
+       memory of each stage are in the run table.
      - run table

@@ -7,9 +7,10 @@ it, time it at the top level and bring it up. Ports, registers and beat
 formats are in the interface description, and the arithmetic and floorplan in
 the specification.
 
-The block is not signed off: the release run's sign-off failed on one drc
-marker (see the README). Every figure here comes from the final database of
-that run (run record "ECO in the chain and the release run"), release 1.0.
+The block is signed off at release 1.1 (see the README). Every figure here
+comes from the final database of its release run (run record "Launcher floor
+in the clock tree, and the release run of 1.1"), unless a figure names
+another run.
 
 Views
 -----
@@ -18,10 +19,9 @@ Views
 flow's final database. ``VIEWS_DB`` names another database (its GDS and SPEF
 are taken from beside it), and then no flow stage is run. Every view is
 listed with its size and SHA-256 in ``manifest.txt`` once the read-back check
-passes; for release 1.0 it did not (see below), and the run record "ECO in the
-chain and the release run" lists each view's size and checksum instead. In the
-closure run of commit ``324d8dc`` it passed, and that run's record lists the
-manifest.
+passes. The run record of release 1.1 lists the manifest of its views; for
+release 1.0 the check failed (see below), and the run record "ECO in the
+chain and the release run" lists each view's size and checksum instead.
 
 .. list-table::
    :header-rows: 1
@@ -94,10 +94,10 @@ corner and mode:
 ``m_axis_tdata[5]``, a model with the setup of ``s_axis_tvalid`` moved by
 20 ps, and a model cut in half. It passes only if the check fails on each.
 
-Largest differences from the views check of the closure run of commit
-``324d8dc`` (run record "V1 keepouts, port buffers at their pins, and the
-closure run"), functional mode (model minus block; the shift mode's largest
-late arrival is -0.94 ps at SS, on ``m_axis_tvalid``):
+Largest differences from the views check of the release run of 1.1,
+functional mode (model minus block, from ``compare_*.txt``; the shift mode's
+largest late arrival is -0.95 ps at SS, on ``m_axis_tvalid``, and its setup
+and hold lie within 0.01 ps):
 
 .. list-table::
    :header-rows: 1
@@ -113,21 +113,21 @@ late arrival is -0.94 ps at SS, on ``m_axis_tvalid``):
      - +0.00 ps
      - +0.00 ps
      - -0.69 ps (``status_idle``)
-     - +141.3 ps (``m_axis_tvalid``)
-     - 28.1 ps
-     - 30.9 ps
+     - +138.8 ps (``m_axis_tvalid``)
+     - 28.2 ps
+     - 31.0 ps
    * - FF
      - +0.00 ps
      - +0.00 ps
-     - -0.71 ps (``status_view[2]``)
-     - +87.9 ps (``m_axis_tvalid``)
-     - 17.0 ps
-     - 18.9 ps
+     - -0.71 ps (``status_idle``)
+     - +84.6 ps (``m_axis_tvalid``)
+     - 17.1 ps
+     - 19.0 ps
    * - TT
-     - -0.01 ps
      - +0.00 ps
-     - -0.70 ps (``status_idle``)
-     - +107.0 ps (``m_axis_tvalid``)
+     - +0.00 ps
+     - -0.70 ps (``status_view[2]``)
+     - +103.9 ps (``m_axis_tvalid``)
      - 21.0 ps
      - 23.2 ps
 
@@ -137,7 +137,7 @@ beside it (``flow/port_buffers.tcl``); in release 1.0 the output buffers of
 ``status_pass_active`` and ``status_idle`` stood 56 um from their pins, and
 the models put those two late arrivals 5.5 to 7.1 ps early, which failed the
 check. The release 1.0 views are therefore off by up to 7.1 ps on those two
-outputs; the views of the closure run are not a release.
+outputs; those of release 1.1 pass.
 
 Outline and pins
 ----------------
@@ -202,13 +202,17 @@ insertion delay in the Liberty views (``min_clock_tree_path`` and
      - latest flop
      - mean flop arrival
    * - SS
-     - 261.0 ps
-     - 319.5 ps
-     - 301.9 ps
+     - 257.8 ps
+     - 324.3 ps
+     - 304.6 ps
+   * - TT
+     - 204.1 ps
+     - 257.3 ps
+     - 240.1 ps
    * - FF
-     - 176.9 ps
-     - 221.1 ps
-     - 203.2 ps
+     - 175.1 ps
+     - 221.4 ps
+     - 205.3 ps
 
 The arrivals are from the clock report of the final database with its SPEF
 at each corner (the project's own clock check), which counts the
@@ -222,7 +226,8 @@ Port budgets count from the clock arrival at the block's port registers. Every
 stream port has its own register next to its pin. In release 1.0 the status
 outputs' registers and output buffers sat 56 um from their pins, which their
 budget absorbs; from commit ``324d8dc`` on, every port buffer sits beside its
-pin.
+pin. The port registers' clock pins lie within 15.5 ps of the mean arrival
+at SS (13.0 ps at TT, 11.9 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -232,31 +237,33 @@ pin.
      - worst setup slack at SS
    * - source stream inputs
      - 423 ps
-     - 195.3 ps (``s_axis_tvalid``)
+     - 190.7 ps (``s_axis_tvalid``)
    * - ``s_axis_tready``
      - 423 ps
-     - 171.4 ps
+     - 158.5 ps
    * - ``m_axis_tready``
      - 376 ps
-     - 180.2 ps
+     - 174.5 ps
    * - subpixel stream outputs
      - 376 ps
-     - 202.8 ps (``m_axis_tvalid``)
+     - 217.2 ps (``m_axis_tvalid``)
    * - status outputs
      - 330 ps
-     - 323.0 ps (``status_off_line``)
+     - 337.8 ps (``status_tap_dropped``)
 
-The slacks are those of the sign-off command's timing of the release run, in
-the functional mode at SS with extracted parasitics and OCV.
+The slacks come from the path list of the sign-off command's timing of the
+release run of 1.1, in the functional mode at SS with extracted parasitics
+and OCV, read by ``scripts/port_slacks.py`` (the worst listed path that
+starts or ends at a port of each interface).
 
 When timing the block through its Liberty view at the top, note that:
 
 - the views are nominal, so the top must add the block's OCV share from the
-  table above (up to 30 ps at SS) as margin on each boundary path, or time
+  table above (up to 31 ps at SS) as margin on each boundary path, or time
   the boundary flat with the netlist and SPEF;
 - the model carries only the late clock-to-output arc, so the early arrival
   of an output can be far earlier than the view says (151 ps on
-  ``m_axis_tvalid`` at SS in release 1.0, 141 ps in the closure run, whose
+  ``m_axis_tvalid`` at SS in release 1.0, 139 ps in release 1.1, whose
   late path comes through the reset gate).
   Hold on the block's outputs must be checked flat, or with the early
   arrivals of the compare reports;
@@ -269,9 +276,9 @@ It must stay low for at least three cycles. The scan pins are static in
 functional mode and carry only a path delay of one period there, so the
 functional view has no arcs for ``scan_en`` and ``scan_mode``.
 
-``scan_en`` is buffered at its pin and drives a tree of 367 buffers to its
-10,209 loads (flops and clock gates, counted on the final database), so its
-pin presents one buffer input.
+``scan_en`` is buffered at its pin and drives a tree of 370 buffers to its
+10,208 loads (9,667 scan flops and 541 clock gates, counted by a probe of
+the release run's final database), so its pin presents one buffer input.
 
 Power
 -----
@@ -285,11 +292,11 @@ apart over a 16 um pad. The top's grid should feed the straps the same way.
 The IR-drop budget of the block is the specification's 3% of the supply per
 rail, counted from its M9 pins. The top's own drop to the block adds to it.
 
-Power in the sustained workload is 53.3 mW at the typical corner. Of this,
-27.5 mW is the nine SRAMs at their given powers, an estimate, 8.3 mW is the
-clock and 0.3 mW is leakage. The same run read a static drop of 2.24% on
-``VDD`` and 2.52% on ``VSS``, within the 3% limit, both worst at
-``clkbuf_3_7_0_clk_root`` near (130.0, 231.9) um.
+Power in the sustained workload is 53.6 mW at the typical corner. Of this,
+27.5 mW is the nine SRAMs at their given powers, an estimate, 8.7 mW is the
+clock and 0.3 mW is leakage. The same run read a static drop of 2.31% on
+``VDD`` and 2.41% on ``VSS``, within the 3% limit, both worst at
+``clkbuf_3_7_0_clk_root`` near (130.0, 227.0) um.
 
 Reset
 -----

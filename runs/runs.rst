@@ -247,3 +247,29 @@ steps are in the last two columns (earlier runs did not record them).
      - ``08_keepouts_and_port_buffers.rst``
      - global placement 1,097 s, tree 574 s, global route 1,205 s, detailed route 3,779 s, ECO 59 min (rejected), final 16 min, sign-off about 38 min (drc 2,024 s)
      - 32.9 GB in detailed route; 34.6 GB for the whole ``make signoff``
+   * - tree trial at ``be510f7`` on the closure run's placed database, then a run from an empty build folder at ``be510f7`` to the tree and at ``48334e4`` from the tree to the final database; the machine was replaced during its sign-off run
+     - 12
+     - final database; sign-off not read (its first nine checks passed); tree at ``be510f7``: skew 71.0 ps at SS but output port registers 25.2 ps off the mean (limit 25); at ``48334e4``: skew 66.5 ps at SS on the final database
+     - +5.4 in the ECO (flow's constraints)
+     - 0
+     - +4.6 in the ECO (flow's constraints, -5.3 before)
+     - 0
+     - router 18,837 to 0 in six iterations; ECO route clean; deck not read
+     - not read
+     - not read
+     - ``09_launcher_floor_release.rst``
+     - not recorded
+     - not recorded
+   * - release run of 1.1: clean checkout at ``48334e4`` with an empty build folder, and the release run at ``b859c6b``
+     - 12
+     - sign-off: SIGNOFF PASS (29 passed, lock included); every own check passed; ECO patch taken; views pass; release run: SIGNOFF PASS (30 passed, record included)
+     - +5.32 (+5.4 before the ECO)
+     - 0
+     - +4.59 (-5.3 in the ECO with the flow's 15 ps port margin)
+     - 0
+     - 0 judged markers on 140 of 696 windows; router 18,837 to 0 in six iterations, ECO 326 to 0 in three
+     - 70,545
+     - 10,165.2
+     - ``09_launcher_floor_release.rst``
+     - synthesis 277 s, floorplan 148 s, global placement 753 s, placement 367 s, tree 430 s, global route 861 s, detailed route 3,230 s, ECO 38 min, final 19 min, sign-off 39 min (drc 2,316 s), own checks 11 min
+     - 32.9 GB in detailed route

@@ -10,88 +10,68 @@ processor carries two copies, one per eye.
 
 ![vse final database: units coloured, macros named, pins by interface](runs/vse.png)
 
-The final database of the closure run (`runs/vse.png`, drawn by
+The final database of the release run (`runs/vse.png`, drawn by
 `scripts/layout_picture.py`): standard cells coloured by unit, the nine SRAM
 macros outlined and named, and the pins on the west, east and south edges
 marked by interface.
 
 ## Targets and results
 
-Release 1.0 is commit `92bca9d`, and it is **not signed off**: its sign-off
-run and its release run gave SIGNOFF FAIL on a single drc marker (run record
-"ECO in the chain and the release run"). The committed flow has moved on
-since: the closure run below fixed that marker and the hand-off views, and
-the sign-off command gave **SIGNOFF PASS** on its final database for the
-first time; but the project's own clock check misses the skew limit at SS,
-so the block is still **not signed off**, and no later release has been
-made.
-
-The figures come from the closure run (run record "V1 keepouts, port buffers
-at their pins, and the closure run" in `runs/`): `make signoff` in a checkout
-whose build folder began empty, at commit `324d8dc` from placement on
-(synthesis, floorplan and global placement have the same content keys at
-`aab3737`, where the build began), every flow stage with 12 threads, and sign-off
-command 1.6d on the final database with extracted parasitics. Sign-off then ran again on the
-same final database in `make signoff SIGNOFF_ARGS=--record` at commit
-`e7faa26`, which only empties `signoff/pending`; that second run's verdict
-and figures are the ones below. The ECO stage's patch did not route clean in
-this run, so the final database is the routed one.
+Release 1.1 is commit `b859c6b`, and it is **signed off**: `make signoff`
+from a clean checkout whose build folder began empty, at commit `48334e4`
+(the release commit adds only the figures and picture of this run), gave
+**SIGNOFF PASS** (29 passed) and every own check passed; the release run
+`signoff run signoff/vse.toml --release` at `b859c6b` on the same final
+database gave **SIGNOFF PASS** (30 passed, the record check among them);
+see the run record "Launcher floor in the clock tree, and the release run
+of 1.1" in `runs/`. Every flow stage ran with 12 threads,
+the sign-off command (version 1.6d) with 8 jobs, on the final database with
+extracted parasitics. Release 1.0 (commit `92bca9d`) was not signed off.
 
 | target | limit | measured | run and stage |
 |---|---|---|---|
-| clock `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup WNS +1.17 ps, TNS 0 | sign-off, final database |
-| hold | 8 ps uncertainty, every corner and mode | functional +19.8 SS, +11.6 TT, +4.5 FF; shift mode the same | sign-off, final database |
-| register-file loop | one cycle, no exception | every path that ends in the register file: +1.2 ps from `u_accum_rf/read_select[4]`; 1,435.2 um2 = 14.1% of the cell area | own check on the final database |
-| insertion delay | at most 350 ps | 304.8 ps SS, 240.1 ps TT, 205.4 ps FF (mean flop arrival) | own clock report, final database and SPEF |
-| skew | at most 80 ps, flops and macros | **90.0 ps SS (misses)**, 72.6 ps TT, 63.5 ps FF | own clock report |
-| port registers | within 25 ps of the mean arrival | 17.3 ps SS, 16.9 ps TT, 17.1 ps FF | own clock report |
-| clock slew | 60 ps at TT | 49.4 ps (sign-off); 49.4 ps in the own report, no pin over | sign-off and own clock report |
+| clock `clk_core` | 941 ps at SS, 0.63 V, 100 C | setup WNS +5.32 ps, TNS 0 | sign-off, final database |
+| hold | 8 ps uncertainty, every corner and mode | functional +21.1 SS, +12.6 TT, +4.6 FF; shift mode the same | sign-off, final database |
+| register-file loop | one cycle, no exception | every path that ends in the register file: +5.3 ps from `u_accum_rf/read_select[0]`; 1,435.3 um2 = 14.1% of the cell area | own check on the final database |
+| insertion delay | at most 350 ps | 304.6 ps SS, 240.1 ps TT, 205.3 ps FF (mean flop arrival) | own clock report, final database and SPEF |
+| skew | at most 80 ps, flops and macros | 66.5 ps SS, 53.2 ps TT, 46.3 ps FF | own clock report |
+| port registers | within 25 ps of the mean arrival | 15.5 ps SS, 13.0 ps TT, 11.9 ps FF | own clock report and sign-off |
+| clock slew | 60 ps at TT | 49.56 ps, no pin over | sign-off and own clock report |
 | throughput | at least 1000 pixels per kcycle | 1000 | sign-off bench |
 | line time | at most 16,396 cycles | 12,089 | sign-off bench |
 | four taps a cycle | every tap inside the line written | 967 per mille of active cycles with four lane writes; the rest are pixels outside the line (1,431) or at its end (75), none unexplained; 44,083 back-to-back entry updates | own workload check |
-| size | about 50,000 cells, at most 100,000 | 64,875 synthesised, 60,444 logic cells at sign-off, 70,552 placed (without taps, fill, decap) | sign-off |
+| size | about 50,000 cells, at most 100,000 | 64,875 synthesised, 60,444 logic cells at sign-off, 70,545 placed (without taps, fill, decap) | sign-off |
 | outline | frozen die 66,303 to 66,304 um2 | 230.364 x 287.820 um = 66,303.4 um2, 54.4% utilization routed | sign-off placement and goals |
-| routing | no overflow, no DRC marker | no overflow; router and trace clean; no judged drc marker on 140 of the 696 windows, nor on a second draw of 140 (the draw that had held the release marker, `--seed 11`) | sign-off routing and drc |
+| routing | no overflow, no DRC marker | no overflow; router and trace clean; no judged drc marker on the deck's 140 of 696 windows | sign-off routing and drc |
 | electrical | Liberty's slew and capacitance limits | no pin over | sign-off |
-| static IR drop | at most 3% per rail | 2.41% worst rail at 53.6 mW | sign-off |
+| static IR drop | at most 3% per rail | 2.31% `VDD`, 2.41% `VSS` at 53.6 mW | sign-off |
 | SLVT share | at most 28% of cells | 27.11% | own check, final database |
-| hand-off views | model within 5 ps of the block | within 0.94 ps (late arrival of `m_axis_tvalid`, shift mode, SS); setup and hold within 0.01 ps | own views check |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed) at `e7faa26` on the final database; the first run at `324d8dc` failed only on the stale pending row of the release marker | sign-off, final database |
+| hand-off views | model within 5 ps of the block | within 0.95 ps (late arrival of `m_axis_tvalid`, shift mode, SS); setup and hold within 0.01 ps; `make views-bad` fails each bad view | own views check |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) at `48334e4`; **SIGNOFF PASS** (30 passed) in the release run at `b859c6b` | sign-off, final database |
 
 ## Status
 
-The block is **not signed off**. The RTL was frozen at commit `9c71f39`; two
-changes followed on failing reports: the tap-entry select moved into the
-register file (setup), and the horizontal filter's column limit keeps its
-constant lowest bit out of a register (rtl). The outline is frozen at
-230.364 x 287.820 um and is written into the flow as numbers.
+The block is **signed off** at release 1.1. The RTL was frozen at commit
+`9c71f39`; two changes followed on failing reports: the tap-entry select
+moved into the register file (setup), and the horizontal filter's column
+limit keeps its constant lowest bit out of a register (rtl). The outline is
+frozen at 230.364 x 287.820 um and is written into the flow as numbers.
 
-Closed in the closure run: the drc marker of release 1.0 (the router now
-keeps 23 nm from every off-grid V1 cut inside the cells, by obstructions that
-stand only during each route; a probe read 0 router cuts within reach of
-those cuts, against 21 in release 1.0), and the hand-off views (every port
-buffer now sits beside its pin; every model is within 1 ps of the block).
-Closed in release 1.0 and held: clock slew at TT, slew at SS, setup, hold in
-both modes, IR drop, the `scan_en` tree, routing, equivalence, the rtl check,
-gate-level simulation, mutants and coverage.
+Closed in the release run: the clock skew at SS, which the closure run
+missed (90.0 ps against 80) because one register that launches into
+clock-gate enables hung alone on an inner tree net; the tree now raises such
+a launcher to 60 ps before its target (66.5 ps of skew at SS), and the ECO's
+patch routed clean and feeds the final database. Closed earlier and held:
+the drc marker of release 1.0, the hand-off views, clock slew at TT, slew at
+SS, setup, hold in both modes, IR drop, the `scan_en` tree, routing,
+equivalence, the rtl check, gate-level simulation, mutants and coverage.
 
-Open:
+Open, or shown only in part:
 
-- **Clock skew at SS**: 90.0 ps against 80 ps in the own clock report of the
-  final database (72.6 ps at TT, 63.5 ps at FF), so `make signoff` fails on
-  its own checks. One register, `u_config/word_count[1]`, which launches into
-  clock-gate enables, hangs on an inner buffer of the register tree
-  (`clkbuf_3_2_0_clk_root_regs`), 22.7 ps ahead of the next clock pin at the
-  tree; the tree's skew step keeps such launchers early on purpose and gave
-  it no delay buffer. Release 1.0 had 58.5 ps. A fix needs a run from the
-  tree on.
-- **ECO**: the patch of this run (6 changed cells, for -5.4 ps of FF hold at
-  the port register `u_stream_in.port_beat[41]` with the flow's 15 ps port
-  margin) stalled at 562 router violations and was rejected, so the final
-  database is the routed one; the sign-off command's hold, with the
-  specification's port budget, passed there.
-- The drc deck judges 140 of the 696 windows in each draw; two draws passed
-  in the closure run, and the other windows were not checked.
+- The drc deck judges 140 of the 696 windows in each draw; the release run
+  and the sign-off run drew the same windows, and the other windows of this
+  GDS were not checked. Two draws on the closure run's GDS (an earlier
+  database) found no marker.
 - CI takes 26 to 32 minutes against the 20 aimed at (see below).
 - The flow's own pre-route drop estimate (35% to 41%) uses the default
   switching activity, seven times the workload's cell power; sign-off's
@@ -109,9 +89,15 @@ Open:
   the warp's divider pipeline and the filters (run record "First synthesis and the entry count").
 - The clock tree's cells are SLVT, not LVT as the plan first had it, since an
   LVT tree gave 407 ps of insertion (run record "First full pass").
-- The sign-off command's lock check was not applicable in a clean checkout
-  with no locked files beside it; `signoff lock` in the working checkout
-  passed.
+- Why the closure run's ECO route stalled at 562 violations (a pin without
+  an access point, `u_sequencer/pass_line[7]/SE`, away from the cluster of
+  violations) was not found; the release run's ECO routed clean.
+- The rtl check rests 2 of 31,130 compare points on 20,000 random cycles
+  rather than a proof (`u_hfilter.sum_column[0]`, `u_hfilter.countdown[3]`),
+  as its note says.
+- The sign-off command's timing of the SRAM paths, power and IR drop are
+  estimates, since the SRAM views are typical only and their power is their
+  given figure.
 
 ## Using the repository
 
@@ -130,13 +116,13 @@ its checks judge constraints, taps, floorplan, scan and threshold voltages,
 not congestion, and the mode enters the placement stage's key, so a sign-off
 run never reuses a CI placement. CI takes 26 to 32 minutes (1,944 s in the
 last CI run, 1,590 s in a local run of `.ci/run` on a clean checkout of the
-release record's commit with an empty HOME), against the 20 aimed at. A trial that also left out the
+commit of release 1.0's run record with an empty HOME), against the 20 aimed at. A trial that also left out the
 placer's timing mode placed in 219 s and brought a local CI
 run to 22 minutes, but it failed the SLVT check: the timing mode's repair
 keeps buffers (64,982 cells after global placement instead of 61,057, with
 the same 17,513 SLVT cells), and without them the placed netlist read 28.68%
 SLVT against the 28% limit (26.95% with them). So CI keeps the timing
-mode; the SLVT share of the final database (27.11% in the closure run)
+mode; the SLVT share of the final database (27.11% in the release run of 1.1)
 likewise rests on the buffers that repair adds. A trial with one timing
 reweighting of the placer instead of two took 653 s against 601 s, with a
 detailed route running beside it, and passed the SLVT check (27.23%); it
@@ -179,7 +165,7 @@ Icarus Verilog, KLayout and Python 3.
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | generated bench cases (stimulus and expected output) |
 | `flow/` | constraints by mode, ORFS configuration and the floorplan, power-grid, scan, clock and repair scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the readers of run reports |
 | `signoff/` | sign-off configuration, limits and the list of open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table, run records, layout picture and report excerpts |
