@@ -111,12 +111,17 @@ constraint and supply checks, then the early sign-off on the placed
 database, the floorplan and scan check, and the own checks that need no
 routed layout (four-state reset, workload figures, SLVT share, scan shift),
 each also on a bad input that it must fail. CI places without the
-placer's routability mode (321 s instead of 579 to 1,006 s at 12 threads):
-its checks judge constraints, taps, floorplan, scan and threshold voltages,
-not congestion, and the mode enters the placement stage's key, so a sign-off
-run never reuses a CI placement. CI takes 26 to 32 minutes (1,944 s in the
-last CI run, 1,590 s in a local run of `.ci/run` on a clean checkout of the
-commit of release 1.0's run record with an empty HOME), against the 20 aimed at. A trial that also left out the
+placer's routability mode (321 s instead of 579 to 1,006 s at 12 threads,
+when it was set): its checks judge constraints, taps, floorplan, scan and
+threshold voltages, not congestion, and the mode enters the placement
+stage's key, so a sign-off run never reuses a CI placement. The saving no
+longer shows: in a local run of `.ci/run` on a clean checkout of commit
+`b043aac` with an empty HOME, the CI placement took 780 s, against 734 s
+with the mode in the sign-off build of release 1.1, both ruled by the
+placer's two timing-driven rounds. CI takes 26 to 32 minutes (1,944 s in
+an earlier CI run, 1,590 s in a local run on the commit of release 1.0's run
+record, 1,886 s in the local run above, of which synthesis 318 s, floorplan
+178 s and global placement 802 s), against the 20 aimed at. A trial that also left out the
 placer's timing mode placed in 219 s and brought a local CI
 run to 22 minutes, but it failed the SLVT check: the timing mode's repair
 keeps buffers (64,982 cells after global placement instead of 61,057, with
