@@ -22,13 +22,13 @@ include scripts/checks.mk
 # Front-end checks with mutants and coverage, the flow through global placement with its constraint, supply,
 # floorplan and scan checks, the early sign-off on the placed database, and the own checks that
 # need no routed layout, each also on its bad input.
-# .ci/run makes it with four jobs, so the front-end checks run beside the flow, and the checks of the
+# .ci/run makes it with six jobs, so the front-end checks run beside the flow, and the checks of the
 # placed database beside each other.
 ci: front-end flow-ci early check-floorplan-bad check-cases model-test check-four-state check-four-state-bad \
   check-workload check-workload-bad ci-placed-checks
 
-# The scan and threshold-voltage checks read the placed database, which must exist before they start.
-ci-placed-checks: $(PLACED_ODB)
+# The scan and threshold-voltage checks read the globally placed database, and start as soon as it exists.
+ci-placed-checks: $(GLOBAL_PLACE_STAMP)
 	$(MAKE) check-vt check-vt-bad check-scan check-scan-bad CHECKS_DB=$(FLOW_CI_DB)
 
 front-end:

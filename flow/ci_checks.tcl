@@ -5,56 +5,62 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set failures {}
 
-# CONSTRAINTS
-# Object queries are wrapped while the SDC is read, so that a name which matches nothing is caught.
-set unmatched {}
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename $command ::vse_original_$command
-  proc $command {args} [string map [list COMMAND $command] {
-    set found [::vse_original_COMMAND {*}$args]
-    if {![llength $found] && "-quiet" ni $args} {
-      lappend ::unmatched "COMMAND $args"
-    }
-    return $found
-  }]
-}
-read_sdc $::env(VSE_CHECK_SDC)
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename $command ""
-  rename ::vse_original_$command $command
-}
-foreach query $unmatched {
-  lappend failures "constraint matches nothing: $query"
-}
-
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode
-# the gated registers look unclocked. VSE_CHECK_ENDPOINTS is left empty for that mode.
-estimate_parasitics -placement
-set endpoint_checks {-loops}
-if {[info exists ::env(VSE_CHECK_ENDPOINTS)] && $::env(VSE_CHECK_ENDPOINTS) ne ""} {
-  lappend endpoint_checks -unconstrained_endpoints -no_clock
-}
-sta::redirect_string_begin
-check_setup -verbose {*}$endpoint_checks
-set setup_report [sta::redirect_string_end]
-
-# check_setup also lists endpoints that only an asynchronous input reaches. Those are bounded by
-# set_max_delay, so an endpoint counts as constrained when a timed path ends there.
-set section ""
-foreach line [split $setup_report "\n"] {
-  if {[regexp {^Warning: There (is|are) [0-9]+ (.*)\.$} $line -> verb section]} continue
-  if {![regexp {^\s+(\S+)$} $line -> name]} continue
-  if {[string match "unconstrained endpoint*" $section]} {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      set pin [get_ports -quiet $name]
-    }
-    if {[llength $pin] && [llength [find_timing_paths -to $pin -path_delay max]]} {
-      puts "CHECK: $name is bounded by a path delay"
-      continue
-    }
+# Each session runs the parts that its variables name: VSE_CHECK_SDC the constraints and endpoints,
+# VSE_CHECK_LAYOUT the macros, supply pins and the legalised copy, VSE_CHECK_GRID the supply grid.
+set checked {}
+if {[info exists ::env(VSE_CHECK_SDC)] && $::env(VSE_CHECK_SDC) ne ""} {
+  # CONSTRAINTS
+  # Object queries are wrapped while the SDC is read, so that a name which matches nothing is caught.
+  set unmatched {}
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $command ::vse_original_$command
+    proc $command {args} [string map [list COMMAND $command] {
+      set found [::vse_original_COMMAND {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        lappend ::unmatched "COMMAND $args"
+      }
+      return $found
+    }]
   }
-  lappend failures "$section: $name"
+  read_sdc $::env(VSE_CHECK_SDC)
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $command ""
+    rename ::vse_original_$command $command
+  }
+  foreach query $unmatched {
+    lappend failures "constraint matches nothing: $query"
+  }
+
+  # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode
+  # the gated registers look unclocked. VSE_CHECK_ENDPOINTS is left empty for that mode.
+  estimate_parasitics -placement
+  set endpoint_checks {-loops}
+  if {[info exists ::env(VSE_CHECK_ENDPOINTS)] && $::env(VSE_CHECK_ENDPOINTS) ne ""} {
+    lappend endpoint_checks -unconstrained_endpoints -no_clock
+  }
+  sta::redirect_string_begin
+  check_setup -verbose {*}$endpoint_checks
+  set setup_report [sta::redirect_string_end]
+
+  # check_setup also lists endpoints that only an asynchronous input reaches. Those are bounded by
+  # set_max_delay, so an endpoint counts as constrained when a timed path ends there.
+  set section ""
+  foreach line [split $setup_report "\n"] {
+    if {[regexp {^Warning: There (is|are) [0-9]+ (.*)\.$} $line -> verb section]} continue
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    if {[string match "unconstrained endpoint*" $section]} {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+      }
+      if {[llength $pin] && [llength [find_timing_paths -to $pin -path_delay max]]} {
+        puts "CHECK: $name is bounded by a path delay"
+        continue
+      }
+    }
+    lappend failures "$section: $name"
+  }
+  lappend checked [file tail $::env(VSE_CHECK_SDC)]
 }
 
 # The layout checks run when VSE_CHECK_LAYOUT names the place for the legalised copy.
@@ -104,11 +110,18 @@ if {[info exists ::env(VSE_CHECK_LAYOUT)] && $::env(VSE_CHECK_LAYOUT) ne ""} {
   source [file join $::env(VSE_FLOW) region_members.tcl]
   detailed_placement
   write_db $::env(VSE_CHECK_LAYOUT)
+  lappend checked "macros and supply pins"
+}
+
+# SUPPLY GRID
+# Read on the legalised copy, where every cell stands on a row.
+if {[info exists ::env(VSE_CHECK_GRID)] && $::env(VSE_CHECK_GRID) ne ""} {
   foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
       lappend failures "supply $net: $message"
     }
   }
+  lappend checked "supply grid"
 }
 
 foreach failure $failures {
@@ -117,4 +130,8 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "CHECK PASS: [file tail $::env(VSE_CHECK_SDC)] on [file tail $::env(VSE_DB)]"
+if {![llength $checked]} {
+  puts "CHECK FAIL: no check was named"
+  exit 1
+}
+puts "CHECK PASS: [join $checked {, }] on [file tail $::env(VSE_DB)]"

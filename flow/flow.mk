@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  $(if $(VSE_CI_PLACE),GPL_ROUTABILITY_DRIVEN=0) \
+  $(if $(VSE_CI_PLACE),GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1) \
   $(if $(VSE_RTL),VSE_RTL='$(abspath $(VSE_RTL))')
 
 # CONTENT STAMPS
@@ -56,18 +56,24 @@ $(SYNTH_STAMP):
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
+# The floorplan script places and fixes every macro and pin, so the stock macro placer, the placement
+# without pins and the pin placer would each only read and write the database: they are copies here.
+# Run as stock steps on this floorplan, the first two wrote databases equal to their inputs byte for
+# byte (run record "CI time"). The CI layout check fails on a macro that is not fixed, and the
+# floorplan check on a pin off its edge.
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	rm -f $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.*
 	$(ORFS) clean_floorplan
-	$(ORFS) do-floorplan
+	$(ORFS) do-2_1_floorplan
+	cp $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	touch $@
 
-# Pins are placed by the floorplan script, so the stock pin placer is replaced by a copy.
 $(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
 	rm -f $(FLOW_STAMPS)/global_place.* $(FLOW_STAMPS)/place.*
 	$(ORFS) clean_place
-	$(ORFS) do-3_1_place_gp_skip_io
-	cp $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
 	$(ORFS) do-3_3_place_gp
 	touch $@
 
@@ -89,20 +95,32 @@ flow-report: place
 
 # CI
 # Synthesis through global placement, stopping on an unconstrained endpoint, an unmatched constraint,
-# an illegal macro or an unconnected supply. The floorplan and scan check then reads the legalised copy.
-# PLACED_ODB is that legalised copy, for the early sign-off run.
+# an illegal macro or an unconnected supply. PLACED_ODB is the legalised copy, which the supply grid
+# check, the floorplan check and the early sign-off run read. The sessions that read the same database
+# run side by side.
 FLOW_CI_DB := $(abspath $(FLOW_RESULTS)/3_3_place_gp.odb)
 PLACED_ODB := $(FLOW_BUILD)/ci_legalised.odb
+CI_CHECK = $(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl)
+
+.PHONY: ci-func ci-shift ci-grid
 
 $(PLACED_ODB): $(GLOBAL_PLACE_STAMP)
 	rm -f $@ $@.tmp
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_func \
-	  VSE_DB=$(FLOW_CI_DB) VSE_CHECK_SDC=$(abspath flow/vse_func.sdc) VSE_CHECK_ENDPOINTS=1 VSE_CHECK_LAYOUT=$(abspath $@.tmp)
+	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_layout VSE_DB=$(FLOW_CI_DB) VSE_CHECK_LAYOUT=$(abspath $@.tmp)
 	mv $@.tmp $@
 
-flow-ci: $(PLACED_ODB)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_shift \
-	  VSE_DB=$(FLOW_CI_DB) VSE_CHECK_SDC=$(abspath flow/vse_shift.sdc) VSE_CHECK_ENDPOINTS=
+ci-func: $(GLOBAL_PLACE_STAMP)
+	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_func VSE_DB=$(FLOW_CI_DB) VSE_CHECK_SDC=$(abspath flow/vse_func.sdc) \
+	  VSE_CHECK_ENDPOINTS=1
+
+ci-shift: $(GLOBAL_PLACE_STAMP)
+	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_shift VSE_DB=$(FLOW_CI_DB) VSE_CHECK_SDC=$(abspath flow/vse_shift.sdc) \
+	  VSE_CHECK_ENDPOINTS=
+
+ci-grid: $(PLACED_ODB)
+	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_grid VSE_DB=$(abspath $(PLACED_ODB)) VSE_CHECK_GRID=1
+
+flow-ci: ci-func ci-shift ci-grid
 	$(CHECK_FLOORPLAN) --db $(PLACED_ODB) --chains $(FLOW_BUILD)/scan_chains.txt
 
 # FLOORPLAN CHECK

@@ -103,7 +103,7 @@ Open, or shown only in part:
 
 The test command, which CI runs through `.ci/run`, is
 
-    make -j 4 --output-sync=target ci
+    make -j 6 --output-sync=target ci
 
 It runs the sign-off command's lock, design, bench, mutants and coverage
 checks beside synthesis and the flow through global placement with its
