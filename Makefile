@@ -24,7 +24,7 @@ include scripts/checks.mk
 # need no routed layout, each also on its bad input.
 # .ci/run makes it with six jobs, so the front-end checks run beside the flow, and the checks of the
 # placed database beside each other.
-ci: front-end flow-ci early check-floorplan-bad check-cases model-test check-four-state check-four-state-bad \
+ci: front-end flow-ci ci-checks-bad early check-floorplan-bad check-cases model-test check-four-state check-four-state-bad \
   check-workload check-workload-bad ci-placed-checks
 
 # The scan and threshold-voltage checks read the globally placed database, and start as soon as it exists.

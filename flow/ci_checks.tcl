@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set failures {}
 
 # Each session runs the parts that its variables name: VSE_CHECK_SDC the constraints and endpoints,
-# VSE_CHECK_LAYOUT the macros, supply pins and the legalised copy, VSE_CHECK_GRID the supply grid.
+# VSE_CHECK_LAYOUT the macros, supply pins and the legalised copy, VSE_CHECK_GRID the supply nets to check.
 set checked {}
 if {[info exists ::env(VSE_CHECK_SDC)] && $::env(VSE_CHECK_SDC) ne ""} {
   # CONSTRAINTS
@@ -114,14 +114,14 @@ if {[info exists ::env(VSE_CHECK_LAYOUT)] && $::env(VSE_CHECK_LAYOUT) ne ""} {
 }
 
 # SUPPLY GRID
-# Read on the legalised copy, where every cell stands on a row.
+# Read on the legalised copy, where every cell stands on a row, for the nets that VSE_CHECK_GRID names.
 if {[info exists ::env(VSE_CHECK_GRID)] && $::env(VSE_CHECK_GRID) ne ""} {
-  foreach net {VDD VSS} {
+  foreach net $::env(VSE_CHECK_GRID) {
     if {[catch {check_power_grid -net $net} message]} {
       lappend failures "supply $net: $message"
     }
+    lappend checked "supply grid $net"
   }
-  lappend checked "supply grid"
 }
 
 foreach failure $failures {

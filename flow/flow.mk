@@ -102,7 +102,7 @@ FLOW_CI_DB := $(abspath $(FLOW_RESULTS)/3_3_place_gp.odb)
 PLACED_ODB := $(FLOW_BUILD)/ci_legalised.odb
 CI_CHECK = $(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl)
 
-.PHONY: ci-func ci-shift ci-grid
+.PHONY: ci-func ci-shift ci-grid-VDD ci-grid-VSS
 
 $(PLACED_ODB): $(GLOBAL_PLACE_STAMP)
 	rm -f $@ $@.tmp
@@ -117,11 +117,38 @@ ci-shift: $(GLOBAL_PLACE_STAMP)
 	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_shift VSE_DB=$(FLOW_CI_DB) VSE_CHECK_SDC=$(abspath flow/vse_shift.sdc) \
 	  VSE_CHECK_ENDPOINTS=
 
-ci-grid: $(PLACED_ODB)
-	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_grid VSE_DB=$(abspath $(PLACED_ODB)) VSE_CHECK_GRID=1
+# Each supply net's grid check takes about a minute, so the two run side by side.
+ci-grid-VDD ci-grid-VSS: ci-grid-%: $(PLACED_ODB)
+	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_grid_$* VSE_DB=$(abspath $(PLACED_ODB)) VSE_CHECK_GRID=$*
 
-flow-ci: ci-func ci-shift ci-grid
+flow-ci: ci-func ci-shift ci-grid-VDD ci-grid-VSS
 	$(CHECK_FLOORPLAN) --db $(PLACED_ODB) --chains $(FLOW_BUILD)/scan_chains.txt
+
+# The bad cases: the functional constraints without the output delays of s_axis_tready and with a
+# constraint on a port that does not exist, and the legalised copy without one VDD rail. Each check
+# must fail on exactly its fault.
+CI_BAD := $(FLOW_BUILD)/ci_bad
+.PHONY: ci-checks-bad ci-func-bad ci-grid-bad
+ci-checks-bad: ci-func-bad ci-grid-bad
+
+ci-func-bad: $(GLOBAL_PLACE_STAMP)
+	rm -rf $(CI_BAD)/func && mkdir -p $(CI_BAD)/func
+	sed -e '/set_output_delay .*s_axis_tready/d' flow/vse_func.sdc > $(CI_BAD)/func/func.sdc
+	echo 'set_false_path -to [get_ports no_such_port]' >> $(CI_BAD)/func/func.sdc
+	test $$(diff flow/vse_func.sdc $(CI_BAD)/func/func.sdc | grep -c '^[<>]') -eq 3
+	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_func_bad VSE_DB=$(FLOW_CI_DB) VSE_CHECK_SDC=$(abspath $(CI_BAD)/func/func.sdc) \
+	  VSE_CHECK_ENDPOINTS=1 > $(CI_BAD)/func/check.log 2>&1; test $$? -ne 0
+	grep '^CHECK FAIL: constraint matches nothing: get_ports no_such_port$$' $(CI_BAD)/func/check.log
+	grep '^CHECK FAIL: unconstrained endpoints: s_axis_tready$$' $(CI_BAD)/func/check.log
+	test $$(grep -c '^CHECK FAIL' $(CI_BAD)/func/check.log) -eq 2
+
+ci-grid-bad: $(PLACED_ODB)
+	rm -rf $(CI_BAD)/grid && mkdir -p $(CI_BAD)/grid
+	openroad -no_init -no_splash -threads 4 -python -exit tests/cases/faults/cut_rail.py $(PLACED_ODB) $(CI_BAD)/grid/vse.odb
+	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_grid_bad VSE_DB=$(abspath $(CI_BAD)/grid/vse.odb) VSE_CHECK_GRID=VDD \
+	  > $(CI_BAD)/grid/check.log 2>&1; test $$? -ne 0
+	grep '^CHECK FAIL: supply VDD: ' $(CI_BAD)/grid/check.log
+	test $$(grep -c '^CHECK FAIL' $(CI_BAD)/grid/check.log) -eq 1
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --config flow/config.mk
