@@ -72,7 +72,9 @@ Open, or shown only in part:
   and the sign-off run drew the same windows, and the other windows of this
   GDS were not checked. Two draws on the closure run's GDS (an earlier
   database) found no marker.
-- CI takes 26 to 32 minutes against the 20 aimed at (see below).
+- CI's time is shown by local runs on the build machine (about 12 minutes,
+  against the 20 aimed at); it rests on the machine: the one before took 31
+  minutes on commit `b043aac`, which the current one ran in 16 (see below).
 - The flow's own pre-route drop estimate (35% to 41%) uses the default
   switching activity, seven times the workload's cell power; sign-off's
   figure is the one to read (run record "Closure pass").
@@ -106,32 +108,25 @@ The test command, which CI runs through `.ci/run`, is
     make -j 6 --output-sync=target ci
 
 It runs the sign-off command's lock, design, bench, mutants and coverage
-checks beside synthesis and the flow through global placement with its
-constraint and supply checks, then the early sign-off on the placed
-database, the floorplan and scan check, and the own checks that need no
-routed layout (four-state reset, workload figures, SLVT share, scan shift),
-each also on a bad input that it must fail. CI places without the
-placer's routability mode (321 s instead of 579 to 1,006 s at 12 threads,
-when it was set): its checks judge constraints, taps, floorplan, scan and
-threshold voltages, not congestion, and the mode enters the placement
-stage's key, so a sign-off run never reuses a CI placement. The saving no
-longer shows: in a local run of `.ci/run` on a clean checkout of commit
-`b043aac` with an empty HOME, the CI placement took 780 s, against 734 s
-with the mode in the sign-off build of release 1.1, both ruled by the
-placer's two timing-driven rounds. CI takes 26 to 32 minutes (1,944 s in
-an earlier CI run, 1,590 s in a local run on the commit of release 1.0's run
-record, 1,886 s in the local run above, of which synthesis 318 s, floorplan
-178 s and global placement 802 s), against the 20 aimed at. A trial that also left out the
-placer's timing mode placed in 219 s and brought a local CI
-run to 22 minutes, but it failed the SLVT check: the timing mode's repair
-keeps buffers (64,982 cells after global placement instead of 61,057, with
-the same 17,513 SLVT cells), and without them the placed netlist read 28.68%
-SLVT against the 28% limit (26.95% with them). So CI keeps the timing
-mode; the SLVT share of the final database (27.11% in the release run of 1.1)
-likewise rests on the buffers that repair adds. A trial with one timing
-reweighting of the placer instead of two took 653 s against 601 s, with a
-detailed route running beside it, and passed the SLVT check (27.23%); it
-gained nothing measurable and was not committed. Other targets:
+checks beside synthesis and the flow through global placement; then, side by
+side on the placed database, the functional and shift-mode constraint
+checks, the layout session (macros, supply pins, legalised copy), the supply
+grid check for VDD and VSS, the early sign-off run, the floorplan and scan
+checks and the own checks that need no routed layout (four-state reset,
+workload figures, SLVT share, scan shift), each also on a bad input that it
+must fail. CI places without the placer's routability mode, since its checks
+judge constraints, taps, floorplan, scan and threshold voltages, not
+congestion; the mode enters the placement stage's key, so a sign-off run
+never reuses a CI placement. CI keeps the placer's timing mode: without the
+buffers that its repair keeps, the placed netlist read 28.68% SLVT against
+the 28% limit (26.95% with them), and the SLVT share of the final database
+(27.11% in the release run of 1.1) likewise rests on the buffers that repair
+adds. In local runs of `.ci/run` on a clean checkout with an empty HOME, CI
+at commit `d25e43e` took 737 s and 745 s, against 939 s at commit `b043aac`
+on the same machine; on the machine before, CI took 27 to 32 minutes
+(1,886 s at `b043aac`, 1,661 s at `0e2c182`; run record "CI time", which also says where the
+time goes: synthesis about 3 minutes and global placement about 6 on the
+faster machine). Other targets:
 
 | target | what it does |
 |---|---|
