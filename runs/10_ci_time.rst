@@ -141,6 +141,34 @@ skipped metric report), 114 s after placement (the sessions side by side and
 the grid check split by net), while synthesis took 14 s more, within the
 spread of one run to the next. The second run at ``d25e43e`` took 745 s.
 
+The sign-off build after these changes
+--------------------------------------
+
+Since the copied steps and the split checks change the recipes that a
+sign-off run also goes through, ``make signoff`` ran from a clean clone of
+``3bbfbb0`` (the build inputs of ``d25e43e``) with an empty build folder on
+the second machine, every flow stage with 12 threads. It ended with status 0
+after 6,768 s (1 h 53 min; 3 h 33 min for the release run of 1.1 on the
+first machine). Its sign-off verdict::
+
+    SIGNOFF PASS vse: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    figures: ... setup_slack_ns=0.005322 hold_slack_ns=0.004586 ... power_mw=53.638 cell_area_um2=10165
+
+The lock check was not applicable in that clone, which had no locked files
+beside it; the record check compared the run's figures with
+``runs/signoff.csv`` of release 1.1 and passed all 17. Every own check
+passed with the release run's figures: SLVT 27.11%, skew 66.5 ps at SS,
+register-file loop +5.3 ps, scan shift through the 8 chains, four-state
+reset, workload. The router went from 18,837 violations to 0 in six
+iterations and the ECO's route from 326 to 0, as in the release run, and the
+ECO's patch was taken (FF hold -5.3 to +4.6 ps with the flow's port margin).
+Its floorplan database had the SHA-1 ``ab870acc`` of the earlier builds.
+Stage times from ``scripts/stage_times.py``: synthesis 162 s, floorplan
+102 s, global placement 464 s, placement 251 s, tree 258 s, global route
+557 s, detailed route 1,713 s (33.2 GB peak), ECO about 19 minutes, final
+about 9 minutes, sign-off about 18 minutes (drc 1,065 s), own checks about
+6 minutes.
+
 What is left
 ------------
 

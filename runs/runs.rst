@@ -273,3 +273,16 @@ steps are in the last two columns (earlier runs did not record them).
      - ``09_launcher_floor_release.rst``
      - synthesis 277 s, floorplan 148 s, global placement 753 s, placement 367 s, tree 430 s, global route 861 s, detailed route 3,230 s, ECO 38 min, final 19 min, sign-off 39 min (drc 2,316 s), own checks 11 min
      - 32.9 GB in detailed route
+   * - sign-off build after the CI changes: clean clone of ``3bbfbb0`` with an empty build folder, on the second build machine
+     - 12
+     - sign-off: SIGNOFF PASS (29 passed; lock not applicable in that clone, record compared and passed); every own check passed; ECO patch taken
+     - +5.32 (+5.4 before the ECO)
+     - 0
+     - +4.59 (-5.3 in the ECO with the flow's 15 ps port margin)
+     - 0
+     - 0 judged markers on 140 of 696 windows; router 18,837 to 0 in six iterations, ECO 326 to 0 in three
+     - not read
+     - 10,165
+     - ``10_ci_time.rst``
+     - synthesis 162 s, floorplan 102 s, global placement 464 s, placement 251 s, tree 258 s, global route 557 s, detailed route 1,713 s, ECO about 19 min, final about 9 min, sign-off about 18 min (drc 1,065 s), own checks about 6 min
+     - 33.2 GB in detailed route

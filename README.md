@@ -27,6 +27,12 @@ see the run record "Launcher floor in the clock tree, and the release run
 of 1.1" in `runs/`. Every flow stage ran with 12 threads,
 the sign-off command (version 1.6d) with 8 jobs, on the final database with
 extracted parasitics. Release 1.0 (commit `92bca9d`) was not signed off.
+The flow's recipes changed after the release for CI's time, so `make
+signoff` ran again from a clean checkout at commit `3bbfbb0` on the current
+build machine: **SIGNOFF PASS** (29 passed; the lock check was not
+applicable in that checkout, the record check compared its figures with the
+release's and passed), every own check passed, and every figure in the
+table below came out the same (run record "CI time").
 
 | target | limit | measured | run and stage |
 |---|---|---|---|
