@@ -157,9 +157,13 @@ first machine). Its sign-off verdict::
 The lock check was not applicable in that clone, which had no locked files
 beside it; the record check compared the run's figures with
 ``runs/signoff.csv`` of release 1.1 and passed all 17. Every own check
-passed with the release run's figures: SLVT 27.11%, skew 66.5 ps at SS,
-register-file loop +5.3 ps, scan shift through the 8 chains, four-state
-reset, workload. The router went from 18,837 violations to 0 in six
+passed with the release run's figures: SLVT 27.11%, insertion delay 304.6,
+240.1 and 205.3 ps and skew 66.5, 53.2 and 46.3 ps at SS, TT and FF, port
+registers within 15.5 ps at SS, register-file loop +5.3 ps, scan shift
+through the 8 chains, four-state reset, workload. The sign-off report gave
+hold +21.1, +12.6 and +4.6 ps at SS, TT and FF in both modes, clock slew
+49.56 ps at TT and IR drop 2.31% and 2.41%, as in the release run. The
+hand-off views were not built from this run. The router went from 18,837 violations to 0 in six
 iterations and the ECO's route from 326 to 0, as in the release run, and the
 ECO's patch was taken (FF hold -5.3 to +4.6 ps with the flow's port margin).
 Its floorplan database had the SHA-1 ``ab870acc`` of the earlier builds.

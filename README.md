@@ -31,8 +31,9 @@ The flow's recipes changed after the release for CI's time, so `make
 signoff` ran again from a clean checkout at commit `3bbfbb0` on the current
 build machine: **SIGNOFF PASS** (29 passed; the lock check was not
 applicable in that checkout, the record check compared its figures with the
-release's and passed), every own check passed, and every figure in the
-table below came out the same (run record "CI time").
+release's and passed), every own check passed, and each figure of the
+table below that this run printed came out the same; the hand-off views were
+not built from it (run record "CI time").
 
 | target | limit | measured | run and stage |
 |---|---|---|---|
