@@ -162,8 +162,17 @@ passed with the release run's figures: SLVT 27.11%, insertion delay 304.6,
 registers within 15.5 ps at SS, register-file loop +5.3 ps, scan shift
 through the 8 chains, four-state reset, workload. The sign-off report gave
 hold +21.1, +12.6 and +4.6 ps at SS, TT and FF in both modes, clock slew
-49.56 ps at TT and IR drop 2.31% and 2.41%, as in the release run. The
-hand-off views were not built from this run. The router went from 18,837 violations to 0 in six
+49.56 ps at TT and IR drop 2.31% and 2.41%, as in the release run.
+
+``make views`` and then ``make views-bad`` on this run's final database, in
+the same clone, ended with status 0 after 309 s: every corner passed, with
+the release's largest differences (late arrival, model minus block: -0.69,
+-0.70 and -0.71 ps in the functional mode and -0.95, -0.93 and -0.85 ps in
+the shift mode at SS, TT and FF), and each bad view failed as it must. The
+netlist, the LEF, the six Liberty views and both SDCs have the size and
+SHA-256 of release 1.1's manifest. The GDS and the SPEF have its sizes but
+other checksums; each carries the time it was written (the GDS library
+header, the SPEF's ``*DATE`` line), and they were not compared further. The router went from 18,837 violations to 0 in six
 iterations and the ECO's route from 326 to 0, as in the release run, and the
 ECO's patch was taken (FF hold -5.3 to +4.6 ps with the flow's port margin).
 Its floorplan database had the SHA-1 ``ab870acc`` of the earlier builds.

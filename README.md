@@ -32,8 +32,9 @@ signoff` ran again from a clean checkout at commit `3bbfbb0` on the current
 build machine: **SIGNOFF PASS** (29 passed; the lock check was not
 applicable in that checkout, the record check compared its figures with the
 release's and passed), every own check passed, and each figure of the
-table below that this run printed came out the same; the hand-off views were
-not built from it (run record "CI time").
+table below that this run printed came out the same; `make views` on its
+final database passed, with netlist, LEF, Liberty and SDC views equal byte
+for byte to release 1.1's (run record "CI time").
 
 | target | limit | measured | run and stage |
 |---|---|---|---|
