@@ -127,6 +127,14 @@ Runs
      - 68 s
      - 397 s
      - 99 s
+   * - second
+     - ``e671809``
+     - passed
+     - 712 s
+     - 163 s
+     - 62 s
+     - 370 s
+     - 104 s
 
 Synthesis counts from the start of Yosys to the synthesised database,
 floorplan and global placement each to their stage's last database, and
@@ -139,7 +147,9 @@ machine: 39 s in the floorplan (the skipped metric report and the copied
 macro step), 63 s in global placement (the copied step without pins and the
 skipped metric report), 114 s after placement (the sessions side by side and
 the grid check split by net), while synthesis took 14 s more, within the
-spread of one run to the next. The second run at ``d25e43e`` took 745 s.
+spread of one run to the next. The second run at ``d25e43e`` took 745 s, and a run at ``e671809``, whose
+build and check inputs are those of ``d25e43e`` (only records and the README
+changed), 712 s.
 
 The sign-off build after these changes
 --------------------------------------
