@@ -15,6 +15,7 @@ include flow/flow.mk
 -include flow/stages.mk
 include scripts/views.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: ci ci-placed-checks front-end bench mutants coverage early signoff own-checks
 

@@ -2,8 +2,9 @@
 # The block is measured as its timing model sees it: clk_core ideal at the block's pin, zero delay
 # outside every data port and no uncertainty. An input gives the setup and hold that it needs at the
 # pin, an output its late and early arrival. A port timed only by a path delay is marked as such, since
-# the model carries no arc for it.
-proc write_port_timing {file_name} {
+# the model carries no arc for it. With edges {rise fall}, each port is given once for each transition at
+# the pin, as the rise and fall tables of the model take it.
+proc write_port_timing {file_name {edges {}}} {
   set clock [get_clocks clk_core]
   set period [get_property $clock period]
   set_clock_latency -source 0 $clock
@@ -19,15 +20,21 @@ proc write_port_timing {file_name} {
     }
     foreach name [lsort -dictionary $names] {
       foreach side {max min} {
-        set path_ends [find_timing_paths -$direction [get_ports $name] -path_delay $side -group_path_count 1]
-        puts $out [port_line $name $side $path_ends $period]
+        if {![llength $edges]} {
+          set path_ends [find_timing_paths -$direction [get_ports $name] -path_delay $side -group_path_count 1]
+          puts $out [port_line $name $side $path_ends $period]
+        }
+        foreach edge $edges {
+          set path_ends [find_timing_paths -${edge}_$direction [get_ports $name] -path_delay $side -group_path_count 1]
+          puts $out [port_line "$name $edge" $side $path_ends $period]
+        }
       }
     }
   }
   close $out
 }
 
-# Port, side, kind and value in ps, from the first path end that a clock edge closes
+# Port (and edge), side, kind and value in ps, from the first path end that a clock edge closes
 proc port_line {name side path_ends period} {
   set kind none
   foreach path_end $path_ends {

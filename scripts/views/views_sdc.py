@@ -32,8 +32,8 @@ def main():
             continue
 
         # DERATES
-        # write_timing_model ignores set_timing_derate, so the views are nominal and the derates go to
-        # a file of their own, for measuring the share of OCV that the top must add.
+        # write_timing_model ignores set_timing_derate, so the derates go to a file of their own. The
+        # model is written nominal and then moved to the block's timing with them (derate_model.py).
         if command == "set_timing_derate":
             counts["derates"] += 1
             derates.append(line)

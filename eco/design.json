@@ -1,0 +1,87 @@
+{
+  "top": "vse",
+  "files": [
+    "build/eco/src/rtl/vse_clock_gate.sv",
+    "build/eco/src/rtl/vse_reset_sync.sv",
+    "build/eco/src/rtl/vse_sram_64x256.sv",
+    "build/eco/src/rtl/vse_sram_2048x39.sv",
+    "build/eco/src/rtl/vse_sram_256x256.sv",
+    "build/eco/src/rtl/vse_stream_in.sv",
+    "build/eco/src/rtl/vse_warp_csa.sv",
+    "build/eco/src/rtl/vse_warp_booth.sv",
+    "build/eco/src/rtl/vse_config.sv",
+    "build/eco/src/rtl/vse_line_buffer.sv",
+    "build/eco/src/rtl/vse_sequencer.sv",
+    "build/eco/src/rtl/vse_warp.sv",
+    "build/eco/src/rtl/vse_splat.sv",
+    "build/eco/src/rtl/vse_accum_lane.sv",
+    "build/eco/src/rtl/vse_accum_rf.sv",
+    "build/eco/src/rtl/vse_normalizer.sv",
+    "build/eco/src/rtl/vse_tap_sum.sv",
+    "build/eco/src/rtl/vse_hfilter.sv",
+    "build/eco/src/rtl/vse_vfilter.sv",
+    "build/eco/src/rtl/vse_interleave.sv",
+    "build/eco/src/rtl/vse_status.sv",
+    "build/eco/src/rtl/vse.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "vse_tb",
+    "files": [
+      "build/eco/src/tb/vse_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset +ready=random +valid=random +seed=1",
+      "+test=backpressure +ready=long +seed=2",
+      "+test=config_midframe +ready=single +valid=random +seed=3",
+      "+test=bad_lines +ready=random +seed=4",
+      "+test=frames +ready=toggle",
+      "+test=window",
+      "+test=edges +ready=random +valid=random +seed=5",
+      "+test=reset_stall +ready=long +seed=6",
+      "+test=splat_rules +ready=single +seed=7",
+      "+test=off_line +valid=random +seed=8",
+      "+test=random +ready=random +valid=random +seed=9"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/vse_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_2048x39",
+    "fakeram7_256x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/vse_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
