@@ -20,13 +20,13 @@ include eco/eco.mk
 .PHONY: ci ci-placed-checks front-end bench mutants coverage early signoff own-checks
 
 # CI
-# Front-end checks with mutants and coverage, the flow through global placement with its constraint, supply,
+# Front-end checks with mutants and coverage of release 1.1 and of the border colour ECO, the flow through global placement with its constraint, supply,
 # floorplan and scan checks, the early sign-off on the placed database, and the own checks that
 # need no routed layout, each also on its bad input.
 # .ci/run makes it with six jobs, so the front-end checks run beside the flow, and the checks of the
 # placed database beside each other.
-ci: front-end flow-ci ci-checks-bad early check-floorplan-bad check-cases model-test check-four-state check-four-state-bad \
-  check-workload check-workload-bad ci-placed-checks
+ci: front-end eco-front-end eco-cases-check eco-model-test flow-ci ci-checks-bad early check-floorplan-bad check-cases model-test \
+  check-four-state check-four-state-bad check-workload check-workload-bad ci-placed-checks
 
 # The scan and threshold-voltage checks read the globally placed database, and start as soon as it exists.
 ci-placed-checks: $(GLOBAL_PLACE_STAMP)

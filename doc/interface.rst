@@ -184,6 +184,11 @@ bits are ignored. Every register resets to zero, except ``WIDTH``.
      - ``STATUS_CLEAR``
      - none
      - clears the three sticky flags
+   * - 0x05
+     - ``BORDER``
+     - 29:0
+     - color of a hole at position 0 of a pass, red in 9:0, green in 19:10
+       and blue in 29:20 as in a pixel beat
    * - 0x10 + p
      - ``SPLAT_KERNEL[p]``
      - 15:0
@@ -231,6 +236,13 @@ lines of a frame leaves the vertical history of that frame undefined. The line
 index wraps from 2047 to 0 without restarting the history.
 The matrix memory is not reset, so a view rendered before its words are
 written gives undefined values.
+
+``BORDER`` is new in release 1.2. It is written by a configuration beat like
+every other register, so it applies to every pass of the lines received after
+its packet and to none before. With ``BORDER`` at zero the output is that of
+release 1.1 bit for bit. Release 1.1 has no register at 0x05 and ignores a
+write there, as it does any unlisted address, so its holes at position 0 are
+always black.
 
 Subpixel stream
 ---------------
@@ -316,4 +328,7 @@ which ``rst_core_n`` is low, and ``R0`` the first at which it is high again.
   accepted at ``R3``. ``m_axis_tvalid`` stays low until a new line has been
   rendered.
 - Configuration returns to its reset values, so a configuration packet must
-  follow the reset before pixels.
+  follow the reset before pixels. ``BORDER`` is zero again, and a hole at
+  position 0 is black until a packet writes it. A configuration beat accepted
+  at ``R3`` is written like any other, so a ``BORDER`` write in the first
+  packet after the reset applies to the first line rendered.

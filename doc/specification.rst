@@ -12,7 +12,9 @@ cycle. The block is one flat hard macro in ASAP7, clocked by ``clk_core`` at
 The ports, the register map, the beat formats and the outcome of requests
 that meet on one resource are given in the interface description. This
 document gives the arithmetic, the pipeline, the floorplan and the clocking.
-The reference model in ``model/`` follows it bit for bit.
+The reference model in ``model/``, with the release 1.2 patch in ``eco/``,
+follows it bit for bit. This is release 1.2, whose function differs from
+release 1.1 only by the border color of the hole rule (see Normalizer).
 
 Views and lattice
 -----------------
@@ -80,6 +82,9 @@ halves also round towards plus infinity. ``clamp(v, a, b)`` limits ``v`` to
    * - depth tolerance ``T``
      - unsigned 8 bits
      - depth codes
+   * - border color ``BORDER``
+     - three unsigned 10-bit channels
+     - red, green, blue
    * - lead ``L0``
      - signed 8 bits
      - source pixels, -128 to 127
@@ -243,9 +248,12 @@ For each drained position from 0 to ``W - 1``, in order::
     R[w]    = floor((2^16 + floor(w / 2)) / w)          (w = 1 .. 64, 17 bits)
     color_c = min(1023, round(S_c * R[Ws], 16))
 
-A position with ``Ws = 0`` is a hole. A hole takes the color emitted for the
+A position with ``Ws = 0`` is a hole. A hole at position 0 of a pass takes
+the color in ``BORDER``. Every other hole takes the color emitted for the
 position before it in the same pass, so a run of holes repeats the last filled
-color. A hole at position 0 is black.
+color, and a run that starts at position 0 repeats ``BORDER``. With
+``BORDER`` at zero a hole at position 0 is black, as it always is in release
+1.1, and the output is that of release 1.1 bit for bit.
 
 Horizontal filter
 -----------------
@@ -536,6 +544,12 @@ The tree is built as follows.
   the first tree on the frozen netlist had a mean insertion of 407 ps at SS,
   and SLVT brings it near 330 ps for about 1,700 cells.
 
+Release 1.2 keeps this tree and adds one gate, ``u_border_gate`` for the 30
+``BORDER`` flops. It is the flow's gate cell, placed at the centre of its flops
+and clocked from the net that clocks ``u_tolerance_gate``, which the tree
+already balances for a gate. On a flop leaf net the gate would delay its flops
+by a gate delay, more than the skew that release 1.1 leaves free.
+
 Power
 -----
 
@@ -572,7 +586,9 @@ Test
 Every flop except the two of the reset synchroniser becomes a scan flop,
 stitched into eight chains by location from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. In ``func`` mode ``scan_en`` and ``scan_mode`` are 0. In
-``shift`` mode both are 1 and ``clk_core`` runs at 10 ns.
+``shift`` mode both are 1 and ``clk_core`` runs at 10 ns. In release 1.2 the
+30 ``BORDER`` flops join the existing chains, so that no chain is more than
+one flop longer than another.
 
 Throughput
 ----------

@@ -48,18 +48,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=reset +ready=random +valid=random +seed=1",
-      "+test=backpressure +ready=long +seed=2",
-      "+test=config_midframe +ready=single +valid=random +seed=3",
-      "+test=bad_lines +ready=random +seed=4",
-      "+test=frames +ready=toggle",
-      "+test=window",
-      "+test=edges +ready=random +valid=random +seed=5",
-      "+test=reset_stall +ready=long +seed=6",
-      "+test=splat_rules +ready=single +seed=7",
-      "+test=off_line +valid=random +seed=8",
-      "+test=random +ready=random +valid=random +seed=9"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=reset,border_reset +ready=random +valid=random +seed=1 +cases=build/eco/src/tests/cases",
+      "+test=backpressure +ready=long +seed=2 +cases=build/eco/src/tests/cases",
+      "+test=config_midframe +ready=single +valid=random +seed=3 +cases=build/eco/src/tests/cases",
+      "+test=bad_lines +ready=random +seed=4 +cases=build/eco/src/tests/cases",
+      "+test=frames +ready=toggle +cases=build/eco/src/tests/cases",
+      "+test=window +cases=build/eco/src/tests/cases",
+      "+test=edges,border +ready=random +valid=random +seed=5 +cases=build/eco/src/tests/cases",
+      "+test=reset_stall +ready=long +seed=6 +cases=build/eco/src/tests/cases",
+      "+test=splat_rules +ready=single +seed=7 +cases=build/eco/src/tests/cases",
+      "+test=off_line +valid=random +seed=8 +cases=build/eco/src/tests/cases",
+      "+test=random +ready=random +valid=random +seed=9 +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,3 +52,24 @@ scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
 reason = "in scan shift scan_mode holds the synchronised reset inactive"
+
+[frozen]
+start = "build/flow/results/asap7/vse/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_config.cfg_border*", "u_config.u_border_gate.u_icg"]
+reason = "the BORDER register's 30 flops and their clock gate are the ECO's only new clock sinks; the gate hangs on the leaf net of u_tolerance_gate"
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"

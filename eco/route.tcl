@@ -1,0 +1,184 @@
+# Incremental routing of the border colour ECO: the changed nets of eco/insert.tcl and the nets around
+# the new cells are routed again, every other wire stays. Writes 5_route.odb for the final stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_eco_placed.odb 5_eco_placed.sdc
+source [file join $::env(VSE_FLOW) layer_rc.tcl]
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+set changed [dict create]
+set changed_file [open $::env(RESULTS_DIR)/5_eco_changed.txt]
+foreach name [split [string trim [read $changed_file]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: no net $name"
+  }
+  dict set changed $name $net
+}
+close $changed_file
+
+set new_insts {}
+set added_file [open $::env(RESULTS_DIR)/5_eco_added.txt]
+foreach name [split [string trim [read $added_file]] "\n"] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name"
+  }
+  lappend new_insts $inst
+}
+close $added_file
+puts "ECO: [dict size $changed] changed nets, [llength $new_insts] new cells"
+
+# The global router routes the nets whose pins change while it runs incrementally. The edits were
+# made in the insertion session, so each changed net's pins are joined to it again here.
+global_route -start_incremental
+dict for {name net} $changed {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins $iterm
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# NEIGHBOURS
+# As in the routed-database ECO of the flow: the signal nets of every cell within 1 um of a new cell
+# lose their wires and keep their guides, and so does every net with routing within 1 um of one,
+# because a kept wire across a new cell's pins can't move.
+proc near_windows {insts halo} {
+  set windows {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  return $windows
+}
+proc in_windows {box windows} {
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set windows [near_windows $new_insts $micron]
+set rerouted $changed
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {![in_windows [$inst getBBox] $windows]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[dict exists $rerouted [$net getName]] || [llength [$net getGuides]] == 0} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted [$net getName] $net
+    incr neighbours
+  }
+}
+puts "ECO: $neighbours nets of neighbouring cells unrouted, their guides kept"
+
+set path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} { continue }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [llength [$net getGuides]] == 0} { continue }
+  set hit 0
+  $path_itr begin $wire
+  while {!$hit && [$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      if {[in_windows [$path_shape cget -shape] $windows]} {
+        set hit 1
+        break
+      }
+    }
+  }
+  if {$hit} {
+    odb::dbWire_destroy $wire
+    dict set rerouted [$net getName] $net
+    incr crossing
+  }
+}
+puts "ECO: $crossing more nets with routing within 1 um of a new cell unrouted, their guides kept"
+
+global_route -end_incremental
+
+set unguided {}
+dict for {name net} $changed {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  error "ECO: [llength $unguided] changed nets have no guides after global routing: [lrange $unguided 0 9]"
+}
+
+# The detailed router routes every net that has guides, so a kept net gives up its guides, and its
+# non-default rule until the route ends (flow/eco.tcl gives the reasons).
+set kept 0
+set kept_ndr {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} { continue }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend kept_ndr $net $rule
+      $net setNonDefaultRule NULL
+    }
+    incr kept
+  }
+}
+puts "ECO: [dict size $rerouted] nets to route, $kept routed nets keep their wires, [expr {[llength $kept_ndr] / 2}] of them without their non-default rule"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter 20]
+foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
+    VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[env_var_exists_and_non_empty $var]} {
+    lappend route_args $flag $::env($var)
+  }
+}
+source [file join $::env(VSE_FLOW) v1_keepout.tcl]
+vse_v1_keepout_add $::env(VSE_V1_KEEPOUT_CELLS)
+detailed_route {*}$route_args
+vse_v1_keepout_remove
+foreach {net rule} $kept_ndr {
+  $net setNonDefaultRule $rule
+}
+
+set report_file [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $report_file]]
+close $report_file
+puts "ECO: $violations router violations"
+if {$violations} {
+  error "ECO: the incremental route left $violations violations"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set names [lsort [dict keys $rerouted]]
+set rerouted_file [open $::env(RESULTS_DIR)/5_eco_rerouted.txt w]
+puts $rerouted_file [join $names "\n"]
+close $rerouted_file
+puts "ECO: [llength $names] nets rerouted"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
