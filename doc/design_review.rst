@@ -7,7 +7,9 @@ plan added the cases marked R2. The specification that followed changed the
 architecture (lead steps, per-channel sampling, causal vertical filter), and
 was reviewed the same way from the requirements and the specification alone;
 those cases are marked S. A reading of the routed block and its first whole
-sign-off run added the cases marked R3. Each row gives the failing case, its
+sign-off run added the cases marked R3. The plan's border colour ECO was
+read against the requirements and release 1.1's RTL and flow (cases marked
+ECO), and a reading of release 1.1 added the cases marked R5. Each row gives the failing case, its
 severity, what was changed (or why nothing was), and the bench run or flow run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -249,3 +251,55 @@ that covers it. Bench runs are named by their ``+test`` argument.
        and release runs, 8 jobs (``SIGNOFF_CORES``); wall time and peak
        memory of each stage are in the run table.
      - run table
+   * - ECO-1
+     - A flow gate cell on the nearest flop leaf net adds 33 to 47 ps before
+       the 30 new flops, 82 to 92 ps of skew at SS against 13.5 ps of room in
+       release 1.1; the synthesised ICGx1 would give about 134 ps of skew and
+       173 ps of slew at TT.
+     - high
+     - The new gate is the flow's ICGx5 (SLVT) at the centre of its 30 flops,
+       clocked from the leaf net of ``u_tolerance_gate``, which the tree
+       balances for a gate. The clock report runs, strict, on the placed ECO
+       before routing and on the final one.
+     - ``eco/insert.tcl``; own clock check on the placed and the final ECO
+       database (run record "Release 1.2")
+   * - ECO-2
+     - Copying the changed registers' cones removes start cells: the cone of
+       ``norm_color`` is the whole rounding stage, several hundred cells, over
+       the 400-cell target, and frozen placement fails.
+     - medium
+     - One AO21 in front of each ``norm_color`` D pin (the start logic already
+       gives zero where the select is high, so the multiplexer reduces to
+       D = start | select & BORDER), the old logic kept, plus the 30 flops,
+       their gate, the 0x05 decode and the position-0 select; no start cell is
+       moved or removed.
+     - sign-off ``frozen``, ``equiv`` and goal ``cells_added`` of the ECO
+       configuration
+   * - ECO-3
+     - Fill and decap names under ``except`` would fail the frozen check,
+       since the placement item compares only cells with signal pins and an
+       ``except`` name that matches no change fails.
+     - medium
+     - ``except`` lists only the 30 new flops and the new gate, which the
+       clock-tree item reports as added; decap stays in place and fill is
+       placed again.
+     - sign-off ``frozen`` of the ECO configuration
+   * - R5-1
+     - The FF timing view carries the late clock-to-output arc:
+       ``m_axis_tvalid`` arrives 84.6 ps earlier at FF than the view says, so
+       a top-level hold check through the view is optimistic, and no view
+       carries the 5% OCV.
+     - high
+     - Each model is written nominal and its arcs are moved by the
+       differences timed at the pins with the mode's derates; the FF view
+       carries the early arc (hold), SS and TT the late arc (setup). The views
+       check compares the early arrival too.
+     - ``make views`` and ``views-bad`` (an FF view with the late arc fails
+       only the early-arrival comparison)
+   * - R5-2
+     - The drc check judged 140 of the die's 696 windows of release 1.1's
+       GDS.
+     - medium
+     - Further ``--seed`` draws on the released GDS, each with its own
+       output folder, until the windows judged together cover 90% of the die.
+     - ``make drc-cover`` (run record "Release 1.2")

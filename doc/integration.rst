@@ -310,6 +310,24 @@ register returns to its reset value. A configuration packet must therefore
 follow each reset before pixels. The interface description gives the edges
 exactly.
 
+Border colour
+-------------
+
+Release 1.2 adds ``BORDER`` at address 0x05 (red in bits 9:0, green in 19:10,
+blue in 29:20). A hole at position 0 of a pass takes this colour, and so does
+every hole of a run that starts there. With ``BORDER`` at zero, or never
+written, the output is that of release 1.1 bit for bit.
+
+- Release 1.1 ignores a write to 0x05, so one configuration stream can serve
+  both releases. A stream that wrote stray data to 0x05 must drop that write
+  before it moves to release 1.2, since the data now becomes the border
+  colour.
+- ``BORDER`` returns to zero at every reset, like the other registers, so the
+  configuration packet that follows a reset must write it again.
+- Release 1.2 is release 1.1's layout with the change inserted by an ECO:
+  ports, pins, outline, supply grid and every start cell's place are kept,
+  so the LEF and the floorplan of the top need no change.
+
 Test
 ----
 

@@ -59,9 +59,13 @@ ECO_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   VSE_ECO=$(abspath eco)
 
+# The detailed router holds the whole block whatever the size of the change, and took 33 GB with 12
+# threads before the machine ran out of memory beside a sign-off run, so the ECO routes with 6.
+ECO_ROUTE_THREADS := 6
+
 ECO_SYNTH_HASH := $(call text_hash,$(SYNTH_HASH) $(ECO_SRC_HASH))
 ECO_INSERT_HASH := $(call text_hash,$(FINAL_HASH) $(call flow_hash,eco/insert.tcl))
-ECO_ROUTE_HASH := $(call text_hash,$(ECO_INSERT_HASH) $(call flow_hash,eco/route.tcl))
+ECO_ROUTE_HASH := $(call text_hash,$(ECO_INSERT_HASH) $(ECO_ROUTE_THREADS) $(call flow_hash,eco/route.tcl))
 ECO_FINAL_HASH := $(call text_hash,$(ECO_ROUTE_HASH) $(call flow_hash,flow/final_spef.tcl flow/layer_rc.tcl))
 
 ECO_SYNTH_STAMP := $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
@@ -98,7 +102,7 @@ $(ECO_INSERT_STAMP): | $(FINAL_STAMP)
 
 $(ECO_ROUTE_STAMP): | $(ECO_INSERT_STAMP)
 	rm -f $(ECO_STAMPS)/route.* $(ECO_STAMPS)/final.*
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=5_eco_route > /dev/null \
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=5_eco_route NUM_CORES=$(ECO_ROUTE_THREADS) > /dev/null \
 	  || { tail -n 30 $(ECO_LOGS)/5_eco_route.log; exit 1; }
 	grep '^ECO:' $(ECO_LOGS)/5_eco_route.log
 	touch $@

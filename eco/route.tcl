@@ -1,7 +1,6 @@
 # Incremental routing of the border colour ECO: the changed nets of eco/insert.tcl and the nets around
 # the new cells are routed again, every other wire stays. Writes 5_route.odb for the final stage.
 source $::env(SCRIPTS_DIR)/load.tcl
-erase_non_stage_variables route
 load_design 5_eco_placed.odb 5_eco_placed.sdc
 source [file join $::env(VSE_FLOW) layer_rc.tcl]
 
@@ -31,28 +30,11 @@ foreach name [split [string trim [read $added_file]] "\n"] {
 close $added_file
 puts "ECO: [dict size $changed] changed nets, [llength $new_insts] new cells"
 
-# The global router routes the nets whose pins change while it runs incrementally. The edits were
-# made in the insertion session, so each changed net's pins are joined to it again here.
-global_route -start_incremental
-dict for {name net} $changed {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins $iterm
-  }
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-# NEIGHBOURS
-# As in the routed-database ECO of the flow: the signal nets of every cell within 1 um of a new cell
-# lose their wires and keep their guides, and so does every net with routing within 1 um of one,
-# because a kept wire across a new cell's pins can't move.
+# NETS TO ROUTE
+# The changed nets, and, as in the routed-database ECO of the flow, the signal nets of every cell within
+# 1 um of a new cell and every net with routing within 1 um of one, because a kept wire across a new
+# cell's pins can't move. The final database of release 1.1 keeps no guides for most nets, so each of
+# these nets is routed again from new guides.
 proc near_windows {insts halo} {
   set windows {}
   foreach inst $insts {
@@ -62,16 +44,39 @@ proc near_windows {insts halo} {
   }
   return $windows
 }
-proc in_windows {box windows} {
+# The windows are binned on a 10 um grid, since every wire of the block is tested against them.
+proc bin_windows {windows} {
+  set bins [dict create]
   foreach window $windows {
     lassign $window x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      return 1
+    for {set x [expr {$x0 / $::bin}]} {$x <= $x1 / $::bin} {incr x} {
+      for {set y [expr {$y0 / $::bin}]} {$y <= $y1 / $::bin} {incr y} {
+        dict lappend bins $x,$y $window
+      }
+    }
+  }
+  return $bins
+}
+proc in_windows {box bins} {
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  for {set x [expr {$x0 / $::bin}]} {$x <= $x1 / $::bin} {incr x} {
+    for {set y [expr {$y0 / $::bin}]} {$y <= $y1 / $::bin} {incr y} {
+      if {![dict exists $bins $x,$y]} { continue }
+      foreach window [dict get $bins $x,$y] {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} {
+          return 1
+        }
+      }
     }
   }
   return 0
 }
-set windows [near_windows $new_insts $micron]
+set bin [expr {10 * $micron}]
+set windows [bin_windows [near_windows $new_insts $micron]]
 set rerouted $changed
 set neighbours 0
 foreach inst [$block getInsts] {
@@ -79,16 +84,12 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
-    if {[dict exists $rerouted [$net getName]] || [llength [$net getGuides]] == 0} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    if {[dict exists $rerouted [$net getName]]} { continue }
     dict set rerouted [$net getName] $net
     incr neighbours
   }
 }
-puts "ECO: $neighbours nets of neighbouring cells unrouted, their guides kept"
+puts "ECO: $neighbours nets of cells within 1 um of a new cell"
 
 set path_itr [odb::dbWirePathItr]
 set wire_path [odb::dbWirePath]
@@ -97,7 +98,7 @@ set crossing 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} { continue }
   set wire [$net getWire]
-  if {$wire eq "NULL" || [llength [$net getGuides]] == 0} { continue }
+  if {$wire eq "NULL"} { continue }
   set hit 0
   $path_itr begin $wire
   while {!$hit && [$path_itr getNextPath $wire_path]} {
@@ -109,23 +110,33 @@ foreach net [$block getNets] {
     }
   }
   if {$hit} {
-    odb::dbWire_destroy $wire
     dict set rerouted [$net getName] $net
     incr crossing
   }
 }
-puts "ECO: $crossing more nets with routing within 1 um of a new cell unrouted, their guides kept"
+puts "ECO: $crossing more nets with routing within 1 um of a new cell"
 
-global_route -end_incremental
+# GLOBAL ROUTE
+# The insertion ran in a session of its own, so the global router has no state to route incrementally
+# from. The nets to route lose their wires, and the global router, with the flow's settings, routes
+# the nets that have none and leaves the wired ones as they are.
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+source [file join $::env(VSE_FLOW) route_global.tcl]
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set unguided {}
-dict for {name net} $changed {
+dict for {name net} $rerouted {
   if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unguided $name
   }
 }
 if {[llength $unguided]} {
-  error "ECO: [llength $unguided] changed nets have no guides after global routing: [lrange $unguided 0 9]"
+  error "ECO: [llength $unguided] nets to route have no guides after global routing: [lrange $unguided 0 9]"
 }
 
 # The detailed router routes every net that has guides, so a kept net gives up its guides, and its
