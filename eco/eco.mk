@@ -59,9 +59,10 @@ ECO_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   VSE_ECO=$(abspath eco)
 
-# The detailed router holds the whole block whatever the size of the change, and took 33 GB with 12
-# threads before the machine ran out of memory beside a sign-off run, so the ECO routes with 6.
-ECO_ROUTE_THREADS := 6
+# The detailed router holds the whole block whatever the size of the change: about 31 GB with 6 or 12
+# threads, and a run with 12 beside a sign-off run ran the machine out of memory. Nothing large may run
+# beside it. Each of its first two iterations took 14 minutes with 6 threads.
+ECO_ROUTE_THREADS := 12
 
 ECO_SYNTH_HASH := $(call text_hash,$(SYNTH_HASH) $(ECO_SRC_HASH))
 ECO_INSERT_HASH := $(call text_hash,$(FINAL_HASH) $(call flow_hash,eco/insert.tcl))

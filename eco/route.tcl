@@ -166,7 +166,68 @@ foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
 }
 source [file join $::env(VSE_FLOW) v1_keepout.tcl]
 vse_v1_keepout_add $::env(VSE_V1_KEEPOUT_CELLS)
-detailed_route {*}$route_args
+
+# A router that stops on a pin without an access point (DRT-1231) gets that pin's surroundings freed:
+# the signal nets of every cell within 2 um of the pin's cell lose their wires and get guides from
+# another global route of the wireless nets, and the route starts again, three times at most. In the
+# first run of this ECO the route stopped so in its third iteration, on the scan input of
+# u_config/g_phase[12].vcoef[19], after 5,565 and 193 violations. The router writes nothing back when
+# it stops, so the nets to route are still without wires. The pin's name comes with the database's
+# escapes, which findInst needs, and the router's messages are copied as they are printed, since the
+# error carries only its code.
+proc access_point_pin {messages} {
+  set pin {}
+  foreach {-> found} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
+    set pin $found
+  }
+  return $pin
+}
+proc route_once {route_args} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set messages [utl::teeStringEnd]
+  return [list $failed $message $messages]
+}
+set attempt 0
+while {[lindex [set outcome [route_once $route_args]] 0]} {
+  lassign $outcome -> message messages
+  incr attempt
+  set pin [access_point_pin $messages]
+  set inst NULL
+  if {$pin ne {}} {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+  }
+  if {$attempt > 3 || $inst eq "NULL"} {
+    error "ECO: the router stopped: $message"
+  }
+  set freed 0
+  set around [bin_windows [near_windows [list $inst] [expr {2 * $micron}]]]
+  foreach other [$block getInsts] {
+    if {![in_windows [$other getBBox] $around]} { continue }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
+      if {[dict exists $rerouted [$net getName]]} { continue }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      foreach {kept_net kept_rule} $kept_ndr {
+        if {$kept_net eq $net} {
+          $net setNonDefaultRule $kept_rule
+        }
+      }
+      dict set rerouted [$net getName] $net
+      incr freed
+    }
+  }
+  puts "ECO: the router stopped on $pin without an access point; $freed nets around it unrouted, route again"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 vse_v1_keepout_remove
 foreach {net rule} $kept_ndr {
   $net setNonDefaultRule $rule
