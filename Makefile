@@ -16,6 +16,7 @@ include flow/flow.mk
 include scripts/views.mk
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/drc_cover.mk
 
 .PHONY: ci ci-placed-checks front-end bench mutants coverage early signoff own-checks
 

@@ -142,7 +142,7 @@ if {[llength $unguided]} {
 # The detailed router routes every net that has guides, so a kept net gives up its guides, and its
 # non-default rule until the route ends (flow/eco.tcl gives the reasons).
 set kept 0
-set kept_ndr {}
+set ::kept_ndr {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} { continue }
   if {[$net getWire] ne "NULL"} {
@@ -188,57 +188,105 @@ proc route_once {route_args} {
   set messages [utl::teeStringEnd]
   return [list $failed $message $messages]
 }
-set attempt 0
-while {[lindex [set outcome [route_once $route_args]] 0]} {
-  lassign $outcome -> message messages
-  incr attempt
-  set pin [access_point_pin $messages]
-  set inst NULL
-  if {$pin ne {}} {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+# Frees nets for another route: each loses its wire and gets back its non-default rule.
+proc free_net {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  foreach {kept_net kept_rule} $::kept_ndr {
+    if {$kept_net eq $net} {
+      $net setNonDefaultRule $kept_rule
     }
   }
-  if {$attempt > 3 || $inst eq "NULL"} {
-    error "ECO: the router stopped: $message"
-  }
+  dict set ::rerouted [$net getName] $net
+}
+# Frees the signal nets of every cell that meets one of the windows {x0 y0 x1 y1 ...}.
+proc free_around {windows} {
   set freed 0
-  set around [bin_windows [near_windows [list $inst] [expr {2 * $micron}]]]
-  foreach other [$block getInsts] {
+  set around [bin_windows $windows]
+  foreach other [$::block getInsts] {
     if {![in_windows [$other getBBox] $around]} { continue }
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
-      if {[dict exists $rerouted [$net getName]]} { continue }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      foreach {kept_net kept_rule} $kept_ndr {
-        if {$kept_net eq $net} {
-          $net setNonDefaultRule $kept_rule
-        }
-      }
-      dict set rerouted [$net getName] $net
+      if {[$net getWire] eq "NULL"} { continue }
+      free_net $net
       incr freed
     }
   }
-  puts "ECO: the router stopped on $pin without an access point; $freed nets around it unrouted, route again"
+  return $freed
+}
+
+# A route that ends with violations gets another pass, twice at most. In the run of commit 5a3ba55 the
+# router ended at 411 violations after 753, 577, 424 and then sixteen iterations without a change,
+# each of under a second: the markers lay between the new wires and kept wires, and the router moves
+# only nets that it routes. So the nets named in each marker, and the nets of every cell within 1 um of
+# it, lose their wires and get guides, every other net keeps its wire and gives up its guides, and the
+# router routes the freed nets again.
+set pass 1
+while 1 {
+  set attempt 0
+  while {[lindex [set outcome [route_once $route_args]] 0]} {
+    lassign $outcome -> message messages
+    incr attempt
+    set pin [access_point_pin $messages]
+    set inst NULL
+    if {$pin ne {}} {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+    }
+    if {$attempt > 3 || $inst eq "NULL"} {
+      error "ECO: the router stopped: $message"
+    }
+    set box [$inst getBBox]
+    set freed [free_around [near_windows [list $inst] [expr {2 * $micron}]]]
+    puts "ECO: the router stopped on $pin without an access point; $freed nets around it unrouted, route again"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
+
+  set report_file [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+  set report [read $report_file]
+  close $report_file
+  set violations [regexp -all -line {^violation type} $report]
+  puts "ECO: pass $pass: $violations router violations"
+  if {$violations == 0} {
+    break
+  }
+  if {$pass >= 3} {
+    error "ECO: the incremental route left $violations violations after $pass passes"
+  }
+  incr pass
+
+  set freed 0
+  foreach {-> sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $report] {
+    foreach source [split [string trim $sources] " "] {
+      if {![string match net:* $source]} { continue }
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} { continue }
+      free_net $net
+      incr freed
+    }
+  }
+  set markers {}
+  foreach {-> x0 y0 x1 y1} [regexp -all -inline -line {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    lappend markers [lmap value [list $x0 $y0 $x1 $y1] offset [list -1 -1 1 1] {expr {round(($value + $offset) * $micron)}}]
+  }
+  incr freed [free_around $markers]
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+  puts "ECO: pass $pass: $freed nets around the markers unrouted"
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 vse_v1_keepout_remove
 foreach {net rule} $kept_ndr {
   $net setNonDefaultRule $rule
-}
-
-set report_file [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $report_file]]
-close $report_file
-puts "ECO: $violations router violations"
-if {$violations} {
-  error "ECO: the incremental route left $violations violations"
 }
 
 # FILL
