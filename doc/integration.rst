@@ -62,9 +62,29 @@ Note the following about the views:
 - ASAP7 has a single extraction corner, so one SPEF serves SS, FF and TT.
 - The SRAM timing views are typical only. Every figure that crosses an SRAM
   (read paths, the SRAM share of power) is an estimate at SS and FF.
-- The Liberty views are nominal. ``write_timing_model`` ignores
-  ``set_timing_derate``, so the views are written without the 5% OCV of the
-  block's SDC (see Timing below).
+- The Liberty views carry the block's OCV, and each is safe for the check
+  that its corner serves. ``write_timing_model`` ignores
+  ``set_timing_derate`` and writes only the late clock-to-output arc, so each
+  model is written nominal and then moved: in the session that writes it,
+  every port is timed at its pin for rising and falling signals, nominal and
+  with the derates of the mode's SDC (cells and nets 0.95 early and 1.05
+  late, the fakeram cells 0.90 and 1.10), and
+  ``scripts/views/derate_model.py`` moves each arc by the difference. There
+  is no separate hold view.
+- The SS and TT views carry the late clock-to-output arc with the late
+  derate and serve the top's setup check. The FF view carries the early arc
+  with the early derate and serves the hold check, so it must not be used
+  for setup. Setup and hold constraints at the inputs are those of the block
+  with OCV in every view.
+- Because the views already hold the block's derates, the top should set
+  the cell derate of each ``vse`` instance to 1.0 (``set_timing_derate
+  -early 1.0 -late 1.0 -cell_delay`` on the instance). A global derate would
+  apply again to the clock-to-output arcs (13.5 ps more on ``m_axis_tvalid``
+  at FF), which is pessimistic, never optimistic.
+- The load-dependent part of each output table is scaled by the cell derate
+  about the specification's load, so the arcs are exact at that load only.
+  Slews and the insertion delays (``min_clock_tree_path``,
+  ``max_clock_tree_path``) stay nominal.
 - Each timing view is written in a session with only its corner loaded.
   With several corners loaded, the fast view would get the slow corner's
   clock-to-output.
@@ -86,58 +106,53 @@ corner and mode:
 - the LEF must have exactly the block's 110 signal pins, and its supply pins
   only on M8 and M9;
 - every port is timed in both sessions with clk_core propagated, zero delay
-  outside each port and no uncertainty, and the setup, hold and late arrival
-  of the model must be within 5 ps of the block's own. This is half of the
-  10 ps hold margin that the flow keeps.
+  outside each port and no uncertainty, and the setup, hold and the arrival
+  that the view carries (late at SS and TT, early at FF) must be within
+  5 ps of the block's own timing with OCV. This is half of the 10 ps hold
+  margin that the flow keeps. The other arrival is listed and not judged.
 
 ``make views-bad`` runs the same check on an abstract without
 ``m_axis_tdata[5]``, a model with the setup of ``s_axis_tvalid`` moved by
-20 ps, and a model cut in half. It passes only if the check fails on each.
+20 ps, a model cut in half, and an FF view with the late clock-to-output arc
+(as release 1.1 wrote it, with the derates). It passes only if the check
+fails on each, and the FF view must fail only on the early arrival, on every
+output with an arc.
 
-Largest differences from the views check of the release run of 1.1,
-functional mode (model minus block, from ``compare_*.txt``; the shift mode's
-largest late arrival is -0.95 ps at SS, on ``m_axis_tvalid``, and its setup
-and hold lie within 0.01 ps):
+Largest differences of the views check with the views of commit
+``f059d98``, run on release 1.1's final database (model minus block with
+OCV, from ``compare_*.txt``, functional mode; the shift mode lies within
+1.00 ps). The column "before" gives release 1.1's nominal views compared the
+same way:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - setup
-     - hold
-     - late arrival
-     - early arrival (not in the model)
-     - OCV share, inputs
-     - OCV share, outputs
+     - arrival judged
+     - after
+     - before
+     - setup and hold after
    * - SS
-     - +0.00 ps
-     - +0.00 ps
-     - -0.69 ps (``status_idle``)
-     - +138.8 ps (``m_axis_tvalid``)
-     - 28.2 ps
-     - 31.0 ps
+     - late
+     - -0.73 ps (``status_idle``)
+     - -31.5 ps (``s_axis_tready``)
+     - within 0.01 ps
    * - FF
-     - +0.00 ps
-     - +0.00 ps
-     - -0.71 ps (``status_idle``)
-     - +84.6 ps (``m_axis_tvalid``)
-     - 17.1 ps
-     - 19.0 ps
+     - early
+     - -0.65 ps (``status_view[2]``); ``m_axis_tvalid`` -0.51 ps
+     - +98.8 ps (``m_axis_tvalid``)
+     - within 0.01 ps
    * - TT
-     - +0.00 ps
-     - +0.00 ps
-     - -0.70 ps (``status_view[2]``)
-     - +103.9 ps (``m_axis_tvalid``)
-     - 21.0 ps
-     - 23.2 ps
+     - late
+     - -0.73 ps (``status_view[2]``)
+     - -23.8 ps (``s_axis_tready``)
+     - within 0.01 ps
 
-The check passes at every corner and writes the manifest. Every port's
-buffer that lay more than 5 um from its pin after global placement now sits
-beside it (``flow/port_buffers.tcl``); in release 1.0 the output buffers of
-``status_pass_active`` and ``status_idle`` stood 56 um from their pins, and
-the models put those two late arrivals 5.5 to 7.1 ps early, which failed the
-check. The release 1.0 views are therefore off by up to 7.1 ps on those two
-outputs; those of release 1.1 pass.
+At FF the early arrivals of the view lie before the block's, which is safe
+for hold. At SS and TT the late arrivals lie up to 0.73 ps (1.00 ps in shift
+mode) before the block's, which is optimistic for setup by that much, within
+the 5 ps of the check; release 1.1's views had the same error. Release 1.1's
+views, judged this way, would give 262 errors at each corner.
 
 Outline and pins
 ----------------
@@ -258,15 +273,9 @@ starts or ends at a port of each interface).
 
 When timing the block through its Liberty view at the top, note that:
 
-- the views are nominal, so the top must add the block's OCV share from the
-  table above (up to 31 ps at SS) as margin on each boundary path, or time
-  the boundary flat with the netlist and SPEF;
-- the model carries only the late clock-to-output arc, so the early arrival
-  of an output can be far earlier than the view says (151 ps on
-  ``m_axis_tvalid`` at SS in release 1.0, 139 ps in release 1.1, whose
-  late path comes through the reset gate).
-  Hold on the block's outputs must be checked flat, or with the early
-  arrivals of the compare reports;
+- the views carry the block's OCV (see Views above), so the top sets the
+  cell derate of each ``vse`` instance to 1.0 and times setup with the SS
+  view and hold with the FF view;
 - setup and hold arcs refer to ``clk_core`` at the block's pin and need the
   top's clock to be propagated. With an ideal clock at the top, they moved by
   250 to 320 ps at SS.

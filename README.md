@@ -116,7 +116,10 @@ The test command, which CI runs through `.ci/run`, is
     make -j 6 --output-sync=target ci
 
 It runs the sign-off command's lock, design, bench, mutants and coverage
-checks beside synthesis and the flow through global placement; then, side by
+checks of release 1.1 (`signoff/vse.toml`) and of the border colour ECO
+(`signoff/vse_eco.toml`, on the patched RTL, bench and cases under
+`build/eco/src`), the check that the patched model gives release 1.1's cases
+unchanged, and the patched model's unit tests, beside synthesis and the flow through global placement; then, side by
 side on the placed database, the functional and shift-mode constraint
 checks, the layout session (macros, supply pins, legalised copy), the supply
 grid check for VDD and VSS, the early sign-off run, the floorplan and scan
@@ -146,7 +149,12 @@ faster machine). Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final` | flow stages, each saved as a database and redone only when its inputs' content changes; `eco` times the routed block on extracted parasitics, repairs and reroutes incrementally where setup or hold misses its margin, a pin is over its slew or capacitance limit, or a clock pin is over 70 ps at SS, and its patch feeds the final stage only if it routes clean, no more pins are over a limit and no slack gets worse |
 | `make signoff` | every stage from a clean checkout, the full sign-off run, then the project's own checks |
 | `make views` | hand-off views under `build/views/` (GDS, LEF, Liberty for each corner and mode, netlist, SPEF, SDC), read back and compared with the block; `VIEWS_DB` names another database |
-| `make picture` | `runs/vse.png` from the final database |
+| `make picture` | `runs/vse.png` from release 1.1's final database |
+| `make eco-src`, `eco-cases-check` | the patches of `eco/` applied to a copy of the RTL, bench, model and cases under `build/eco/src`, the cases written again by the patched model; the check that release 1.1's cases come out unchanged |
+| `make eco-synth`, `eco-insert`, `eco-route`, `eco-final` | the ECO's stages: the patched RTL synthesised with release 1.1's settings (the ECO's `files.synth`), the change inserted into release 1.1's final database with scan stitching and repair of the changed nets, the clock report on the placed ECO, the incremental route, and the flow's final stage, under `build/eco/flow` |
+| `make signoff-eco` | the ECO from release 1.1's final database, the ECO configuration's full sign-off run, then the project's own checks on the ECO database and the patched RTL |
+| `make eco-picture` | `runs/vse.png` from the ECO's final database |
+| `make drc-cover` | the drc check again with further seeds on a configuration's GDS (`DRC_CONFIG`), counting the windows judged together against 90% of the die |
 
 The flow runs every stage with 12 threads (`FLOW_THREADS` in
 `flow/flow.mk`), and `scripts/stage_times.py` reads each step's wall time
@@ -169,10 +177,11 @@ Icarus Verilog, KLayout and Python 3.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.1, frozen) |
 | `tb/` | top-level testbench and the behavioural SRAM models |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | generated bench cases (stimulus and expected output) |
+| `eco/` | the border colour ECO: patches to the RTL, bench and model, its design file, insertion and route scripts and make rules |
 | `flow/` | constraints by mode, ORFS configuration and the floorplan, power-grid, scan, clock and repair scripts |
 | `scripts/` | the project's own checks and the readers of run reports |
 | `signoff/` | sign-off configuration, limits and the list of open items |
