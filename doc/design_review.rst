@@ -261,8 +261,10 @@ that covers it. Bench runs are named by their ``+test`` argument.
        clocked from the leaf net of ``u_tolerance_gate``, which the tree
        balances for a gate. The clock report runs, strict, on the placed ECO
        before routing and on the final one.
-     - ``eco/insert.tcl``; own clock check on the placed and the final ECO
-       database (run record "Release 1.2")
+     - own clock check on the placed ECO: met, 71.0 ps of skew at SS and
+       47.0 ps of clock slew at TT with placement parasitics; on the final
+       ECO database not run, since the ECO route is open (run record
+       "Release 1.2")
    * - ECO-2
      - Copying the changed registers' cones removes start cells: the cone of
        ``norm_color`` is the whole rounding stage, several hundred cells, over
@@ -273,8 +275,9 @@ that covers it. Bench runs are named by their ``+test`` argument.
        D = start | select & BORDER), the old logic kept, plus the 30 flops,
        their gate, the 0x05 decode and the position-0 select; no start cell is
        moved or removed.
-     - sign-off ``frozen``, ``equiv`` and goal ``cells_added`` of the ECO
-       configuration
+     - on the placed ECO: sign-off ``equiv`` passed (6 of 6) and ``frozen``
+       passed placement (no start cell moved or removed), 178 cells added;
+       the final ECO database's run is open
    * - ECO-3
      - Fill and decap names under ``except`` would fail the frozen check,
        since the placement item compares only cells with signal pins and an
@@ -283,7 +286,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - ``except`` lists only the 30 new flops and the new gate, which the
        clock-tree item reports as added; decap stays in place and fill is
        placed again.
-     - sign-off ``frozen`` of the ECO configuration
+     - sign-off ``frozen`` of the ECO configuration on the placed ECO:
+       7 of 7 passed, the clock tree's 31 changes allowed by ``except``
    * - R5-1
      - The FF timing view carries the late clock-to-output arc:
        ``m_axis_tvalid`` arrives 84.6 ps earlier at FF than the view says, so
@@ -302,4 +306,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - Further ``--seed`` draws on the released GDS, each with its own
        output folder, until the windows judged together cover 90% of the die.
-     - ``make drc-cover`` (run record "Release 1.2")
+     - ``make drc-cover``: not met. Six draws on release 1.1's GDS judged
+       289 of 696 windows (41.5%), no marker; the draw favours windows with
+       cells, and 90% needs about 91 draws by an estimate. Release 1.2 has no
+       GDS yet.

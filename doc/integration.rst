@@ -333,9 +333,10 @@ written, the output is that of release 1.1 bit for bit.
   colour.
 - ``BORDER`` returns to zero at every reset, like the other registers, so the
   configuration packet that follows a reset must write it again.
-- Release 1.2 is release 1.1's layout with the change inserted by an ECO:
-  ports, pins, outline, supply grid and every start cell's place are kept,
-  so the LEF and the floorplan of the top need no change.
+- Release 1.2 is made as an ECO on release 1.1's layout that keeps ports,
+  pins, outline, supply grid and every start cell's place. It is not signed
+  off yet (its route is open, see the README), so the views and figures in
+  these notes are release 1.1's.
 
 Test
 ----

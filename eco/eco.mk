@@ -180,3 +180,8 @@ eco-check-power-sources:
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath scripts/power_sources.tcl) RUN_LOG_NAME_STEM=power_sources \
 	  VSE_POWER_DB=$(abspath $(ECO_DB)) VSE_POWER_SOURCES=$(abspath $(ECO_CHECKS)/power_sources.toml) > /dev/null
 	diff signoff/vse_power.toml $(ECO_CHECKS)/power_sources.toml
+
+# PICTURE
+eco-picture:
+	openroad -no_init -no_splash -threads 2 -python -exit scripts/layout_picture.py $(ECO_DB) runs/vse.png
+.PHONY: eco-picture

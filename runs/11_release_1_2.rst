@@ -117,3 +117,111 @@ working build before it ran in the release checkout.
   nets around a pin without an access point and restarts, and after a
   route with violations frees the nets of each marker and around it and
   routes them again, twice at most.
+
+Results
+-------
+
+Release 1.1 from a clean checkout. ``make signoff`` in a clean checkout of
+commit ``73fef23`` with an empty build folder (every flow stage with 12
+threads, sign-off command 1.6d with ``-j 8``) gave::
+
+    SIGNOFF PASS vse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the lock check applied (3 of 3), the record check 17 of 17, and every
+own check passed (scan 8 chains of 1,208 and 1,209 flops, SLVT 27.11%,
+clock at every corner, register-file loop +5.3 ps), in 7,995 s. The ECO's
+commits change no input of these stages, so the ECO starts from this
+database.
+
+The ECO's front end, ``make eco-front-end`` in the working checkout at ``6ee007d``, and in CI::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed      (lines 99.4%, branches 98.4%)
+    PASS  mutants      2 of 2 items passed      (29 of 30, 20 of 20)
+
+The one survivor is release 1.1's (the splat's drain-select reset). Six
+further draws (seeds 1 to 6, about 350 mutants) put no mutant in the new
+logic; seed 4 caught 24 of 30 against the bar of 26, every survivor in
+release 1.1's logic. The new logic's tests rest on the generator's fault
+checks and on the bench failing on release 1.1's RTL.
+
+The insertion, identical in the working build and the release checkout
+(same chains, same changed nets; 395 s with the ECO's synthesis)::
+
+    ECO: 539893 filler cells removed
+    ECO: gate at 63.072 167.535, centre of its flops at 63.491 169.362
+    ECO: chain 7 takes 3 flops after u_vfilter/view_select\[3\]$_DFF_P_, 227.3 um more wire, 1212 flops
+    ECO: 178 cells added
+    ECO: 281 nets changed
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells added
+     - count
+   * - flops ``cfg_border`` and their gate
+     - 31
+   * - 0x05 decode and position-0 select
+     - 8
+   * - inverters and AO21 in front of ``norm_color``
+     - 60
+   * - scan detour buffers
+     - 8
+   * - repair buffers (slew and capacitance)
+     - 69
+   * - hold buffers
+     - 2
+
+Checks on the placed ECO (``5_eco_placed.odb``), each run on its own:
+
+- sign-off ``equiv`` against the patched RTL's netlist: 6 of 6 passed,
+  compared with ``scan_en`` and ``scan_mode`` at 0;
+- sign-off ``frozen``: 7 of 7 passed (ports, pins, pin order, outline,
+  placement with no start cell moved or removed, clock tree with the 31
+  changes allowed by ``except``); figures cells added 178, moved 0, removed
+  0, resized 0;
+- scan shift: ``SCAN PASS: 8 chains of 1212 1212 1213 1212 1212 1212 1212
+  1212 flops, 9697 of 9699 flops on chains``;
+- own clock report, strict, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion (mean)
+     - skew
+     - worst clock slew
+     - port registers from the mean
+   * - SS
+     - 337.6 ps
+     - 71.0 ps
+     - 63.7 ps (limit at TT only)
+     - 12.3 ps
+   * - TT
+     - 265.4 ps
+     - 58.1 ps
+     - 47.0 ps
+     - 10.8 ps
+   * - FF
+     - 226.2 ps
+     - 51.6 ps
+     - 40.9 ps
+     - 10.0 ps
+
+Release 1.1's routed figures were 304.6 ps of insertion and 66.5 ps of skew
+at SS with extracted parasitics; these are placement estimates and not
+comparable one to one.
+
+Routing did not finish: three attempts, each in its own run record ("ECO
+route, first attempt", "second attempt", "third attempt"), ended without a
+clean route. Each route attempt took about 15 minutes a start with 12
+threads and held about 31 GB (peak 34.9 GB), against 1,713 s and 33.2 GB for
+the detailed route of the whole block in release 1.1's flow.
+
+Not run, because there is no routed ECO database: the ECO's final stage,
+its whole sign-off run, ``signoff run signoff/vse_eco.toml --release``, the
+own checks on the ECO database, the clock report on the final ECO, the hand-
+off views of release 1.2 and the drc draws on its GDS. Release 1.2 is not
+signed off, and ``signoff/pending`` lists it.

@@ -286,3 +286,42 @@ steps are in the last two columns (earlier runs did not record them).
      - ``10_ci_time.rst``
      - synthesis 162 s, floorplan 102 s, global placement 464 s, placement 251 s, tree 258 s, global route 557 s, detailed route 1,713 s, ECO about 19 min, final about 9 min, sign-off about 18 min (drc 1,065 s), own checks about 6 min
      - 33.2 GB in detailed route
+   * - release 1.1 again: clean checkout at ``73fef23`` with an empty build folder, lock applied
+     - 12
+     - sign-off: SIGNOFF PASS (30 passed, lock and record included); every own check passed; ECO patch taken
+     - +5.32
+     - 0
+     - +4.59
+     - 0
+     - 0 judged markers on 140 of 696 windows
+     - 70,545
+     - 10,165.2
+     - ``11_release_1_2.rst``
+     - 7,995 s in all, flow steps 4,898 s
+     - not read
+   * - release 1.2 ECO, insertion on release 1.1's final database (``5a3ba55``)
+     - 12
+     - placed ECO: equiv and frozen pass, scan shift passes, clock report meets every limit (placement parasitics); 178 cells added, none moved, removed or sized
+     - not read
+     - not read
+     - not read
+     - 0 (global route of the 3,853 nets to route)
+     - not routed
+     - 70,723
+     - not read
+     - ``11_release_1_2.rst``
+     - insertion with the ECO's synthesis 395 s
+     - not read
+   * - release 1.2 ECO route, three attempts (``5dd9b45``, ``5a3ba55``, ``6ee007d``)
+     - 12
+     - stopped: pin without an access point (twice), then 411 router violations that the router does not work on
+     - not read
+     - not read
+     - not read
+     - 0
+     - router 5,565 / 193 then DRT-1231; 5,940 / 443 then DRT-1231; 7,597 / 680 / 753 / 577 / 424 / 411; pass 2: 1,650 to 411
+     - 70,723
+     - not read
+     - ``12_eco_route_first.rst``, ``13_eco_route_second.rst``, ``14_eco_route_third.rst``
+     - about 15 minutes a start, 70 minutes for the third attempt until stopped
+     - 34.9 GB in the detailed route

@@ -17,6 +17,14 @@ marked by interface.
 
 ## Targets and results
 
+Release 1.2 (the border colour register `BORDER` at 0x05, made as an ECO on
+release 1.1's final database) is **not signed off**: its change is written,
+tested on RTL and inserted, placed and stitched into release 1.1's final
+database, but its incremental route ends at 411 router violations after
+three attempts, so it has no routed database and the ECO configuration's
+layout, timing and own checks have not run (see Status). The hand-off views
+and every figure below are release 1.1's.
+
 Release 1.1 is commit `b859c6b`, and it is **signed off**: `make signoff`
 from a clean checkout whose build folder began empty, at commit `48334e4`
 (the release commit adds only the figures and picture of this run), gave
@@ -59,7 +67,54 @@ for byte to release 1.1's (run record "CI time").
 
 ## Status
 
-The block is **signed off** at release 1.1. The RTL was frozen at commit
+The block is **signed off** at release 1.1. Release 1.2 is **not signed
+off**.
+
+Release 1.2 landed in part (run record "Release 1.2: border colour as an ECO
+on release 1.1"):
+
+- The change as patches in `eco/` to a copy of release 1.1's RTL, bench,
+  model and cases, which stay frozen; `make signoff` still rebuilds release
+  1.1, and did so from a clean checkout at commit `73fef23` (build folder
+  empty at the start): **SIGNOFF PASS**, 30 passed with the lock check
+  applied, every own check passed, every figure as in release 1.1.
+- The ECO configuration's front end (`signoff/vse_eco.toml`: lock, design,
+  bench 15 of 15, coverage 99.4% of lines and 98.4% of branches, mutants 29
+  of 30 and 20 of 20) passes, in CI too. The patched bench fails on release
+  1.1's RTL, and release 1.1's cases come out of the patched model
+  unchanged, except `random`, which writes junk to 0x05.
+- The insertion into release 1.1's final database (`make eco-insert`): 178
+  cells added (30 flops, their gate, 8 decode and select cells, 30
+  inverters, 30 AO21 in front of the `norm_color` D pins, 8 scan detour
+  buffers, 69 repair buffers, 2 hold buffers), no start cell moved, removed
+  or sized; chains of 1,212 flops and one of 1,213. On the placed ECO the
+  sign-off command's `equiv` passed against the patched RTL's netlist (6 of
+  6), its `frozen` check passed ports, pins, pin order, outline and
+  placement, the scan shift passed through all eight chains, and the clock
+  report met every limit with placement parasitics (skew 71.0 ps SS, 58.1
+  TT, 51.6 FF; insertion 337.6 ps SS; clock slew 47.0 ps at TT; port
+  registers within 12.3 ps).
+- The views carry the 5% OCV, the FF view the early clock-to-output arc for
+  hold and the SS and TT views the late one for setup; the views check
+  compares the early arrival too and fails a late-arc FF view (design
+  review R5-1). On release 1.1's database `m_axis_tvalid` at FF is 0.5 ps
+  early against the block with OCV, where the release 1.1 view was 98.8 ps
+  late.
+
+Open for release 1.2:
+
+- The ECO's incremental route: three attempts (run records "ECO route,
+  first attempt", "second attempt", "third attempt") stopped on pins
+  without an access point and then ended at 411 router violations that the
+  router does not work on. The next steps named there were not tried.
+- The drc windows judged together cover 41.5% of the die after six draws on
+  release 1.1's GDS, with no marker; 90% needs about 91 draws by an estimate
+  (design review R5-2), and release 1.2 has no GDS.
+- One draw of mutants other than the default (seed 4) caught 24 of 30
+  against the bar of 26; every survivor in seeds 1 to 6 lies in release
+  1.1's logic, and no drawn mutant fell in the new logic.
+
+For release 1.1, the RTL was frozen at commit
 `9c71f39`; two changes followed on failing reports: the tap-entry select
 moved into the register file (setup), and the horizontal filter's column
 limit keeps its constant lowest bit out of a register (rtl). The outline is
@@ -77,17 +132,14 @@ equivalence, the rtl check, gate-level simulation, mutants and coverage.
 Open, or shown only in part:
 
 - The drc deck judges 140 of the 696 windows in each draw; the release run
-  and the sign-off run drew the same windows, and the other windows of this
-  GDS were not checked. Two draws on the closure run's GDS (an earlier
-  database) found no marker.
+  and the sign-off run drew the same windows. Five further seeds on its GDS
+  brought the windows judged to 289 (41.5%), with no marker.
 - CI's time is shown by local runs on the build machine (about 12 minutes,
   against the 20 aimed at); it rests on the machine: the one before took 31
   minutes on commit `b043aac`, which the current one ran in 16 (see below).
 - The flow's own pre-route drop estimate (35% to 41%) uses the default
   switching activity, seven times the workload's cell power; sign-off's
   figure is the one to read (run record "Closure pass").
-- The Liberty views are nominal, without the 5% OCV of the block's
-  constraints, and carry only the late clock-to-output (integration notes).
 - One mutant survives: the lost reset condition of the splat's drain select.
   Nothing reads it before the next pass start reloads it, so no port can
   show it, and the sign-off command's proof did not settle it within its
