@@ -185,7 +185,8 @@ buffers that its repair keeps, the placed netlist read 28.68% SLVT against
 the 28% limit (26.95% with them), and the SLVT share of the final database
 (27.11% in the release run of 1.1) likewise rests on the buffers that repair
 adds. In local runs of `.ci/run` on a clean checkout with an empty HOME, CI
-at commit `d25e43e` took 737 s and 745 s, and at commit `e671809` 712 s,
+at commit `e7e63d4`, with the ECO's front end added, took 682 s; at commit
+`d25e43e` it took 737 s and 745 s, and at commit `e671809` 712 s,
 against 939 s at commit `b043aac`
 on the same machine; on the machine before, CI took 27 to 32 minutes
 (1,886 s at `b043aac`, 1,661 s at `0e2c182`; run record "CI time", which also says where the
