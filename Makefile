@@ -10,39 +10,42 @@ ifneq ($(filter ci,$(MAKECMDGOALS)),)
 export VSE_CI_PLACE := 1
 endif
 
+# Release 1.3 is built from the patched sources in build/src (patches/patches.mk).
+VSE_RTL := $(addprefix $(abspath .)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' patches/design.json))
+
 include model/model.mk
 include flow/flow.mk
+include patches/patches.mk
 -include flow/stages.mk
 include scripts/views.mk
 include scripts/checks.mk
-include eco/eco.mk
 include scripts/drc_cover.mk
 
 .PHONY: ci ci-placed-checks front-end bench mutants coverage early signoff own-checks
 
 # CI
-# Front-end checks with mutants and coverage of release 1.1 and of the border colour ECO, the flow through global placement with its constraint, supply,
+# Front-end checks with mutants and coverage, the flow through global placement with its constraint, supply,
 # floorplan and scan checks, the early sign-off on the placed database, and the own checks that
 # need no routed layout, each also on its bad input.
 # .ci/run makes it with six jobs, so the front-end checks run beside the flow, and the checks of the
 # placed database beside each other.
-ci: front-end eco-front-end eco-cases-check eco-model-test flow-ci ci-checks-bad early check-floorplan-bad check-cases model-test \
+ci: front-end flow-ci ci-checks-bad early check-floorplan-bad check-cases model-test src-cases-check src-model-test \
   check-four-state check-four-state-bad check-workload check-workload-bad ci-placed-checks
 
 # The scan and threshold-voltage checks read the globally placed database, and start as soon as it exists.
 ci-placed-checks: $(GLOBAL_PLACE_STAMP)
 	$(MAKE) check-vt check-vt-bad check-scan check-scan-bad CHECKS_DB=$(FLOW_CI_DB)
 
-front-end:
+front-end: $(SRC_STAMP)
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/front_end
 
-bench:
+bench: $(SRC_STAMP)
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/bench
 
-mutants:
+mutants: $(SRC_STAMP)
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
-coverage:
+coverage: $(SRC_STAMP)
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
 early: $(PLACED_ODB) macro-liberty

@@ -4,7 +4,7 @@
 # configuration's own sign-off run counts as one draw when it judged the same GDS and database.
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
-DRC_CONFIG ?= signoff/vse_eco.toml
+DRC_CONFIG ?= signoff/vse.toml
 # The draw favours windows that hold cells, so about 90 draws reach 90% of release 1.1's die. The
 # limit leaves room for that estimate.
 DRC_COVER_SEEDS ?= 120

@@ -46,7 +46,8 @@ def write_gate_model(path):
 
 def main():
     parser = argparse.ArgumentParser(description="four-state reset check of the RTL in Icarus Verilog")
-    parser.add_argument("--rtl", help="folder that replaces rtl/ for every design file")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
+    parser.add_argument("--rtl", help="folder that replaces the folder of every design file")
     parser.add_argument("--out", default="build/checks/four_state")
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
     args = parser.parse_args()
@@ -56,13 +57,13 @@ def main():
     match = re.search(r"Icarus Verilog version (\d+)", version)
     if not match or int(match.group(1)) < 13:
         fail(f"Icarus Verilog 13 or later is needed, found: {version.splitlines()[0] if version else 'no version'}")
-    if not os.path.isfile("design.json"):
-        fail("design.json not found; run from the project root")
-    with open("design.json") as handle:
+    if not os.path.isfile(args.design):
+        fail(f"{args.design} not found; run from the project root")
+    with open(args.design) as handle:
         design = json.load(handle)
     files = design["files"]
     if args.rtl:
-        files = [os.path.join(args.rtl, os.path.relpath(name, "rtl")) for name in files]
+        files = [os.path.join(args.rtl, os.path.basename(name)) for name in files]
     macros = sorted(os.path.join("tb/macros", name) for name in os.listdir("tb/macros") if name.endswith(".sv"))
     for name in files + macros + [BENCH]:
         if not os.path.isfile(name):

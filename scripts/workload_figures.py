@@ -54,7 +54,8 @@ def run_logged(command, log_path, timeout, what):
 
 def main():
     parser = argparse.ArgumentParser(description="register-file figures of the sustained workload on the RTL")
-    parser.add_argument("--rtl", help="folder that replaces rtl/ for every design file")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
+    parser.add_argument("--rtl", help="folder that replaces the folder of every design file")
     parser.add_argument("--out", default="build/checks/workload")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the build and for the run")
     args = parser.parse_args()
@@ -62,19 +63,19 @@ def main():
     # INPUTS
     if shutil.which("verilator") is None:
         fail("verilator not found")
-    if not os.path.isfile("design.json") or not os.path.isfile(CONFIG):
-        fail(f"design.json or {CONFIG} not found; run from the project root")
-    with open("design.json") as handle:
+    if not os.path.isfile(args.design) or not os.path.isfile(CONFIG):
+        fail(f"{args.design} or {CONFIG} not found; run from the project root")
+    with open(args.design) as handle:
         design = json.load(handle)
     with open(CONFIG, "rb") as handle:
         config = tomllib.load(handle)
 
     files = design["files"]
     if args.rtl:
-        files = [os.path.join(args.rtl, os.path.relpath(name, "rtl")) for name in files]
+        files = [os.path.join(args.rtl, os.path.basename(name)) for name in files]
     macros = {entry["name"]: entry.get("model", []) for entry in config.get("macro", [])}
     if sorted(macros) != sorted(design["macros"]) or not all(macros.values()):
-        fail(f"{CONFIG} models {sorted(macros)}, design.json lists {sorted(design['macros'])}")
+        fail(f"{CONFIG} models {sorted(macros)}, {args.design} lists {sorted(design['macros'])}")
     models = [model for name in design["macros"] for model in macros[name]]
     bench = design["bench"]["files"]
     for name in files + models + bench + PROBE:
@@ -83,7 +84,7 @@ def main():
 
     workload = [entry for entry in design["bench"]["plusargs"] if entry.split()[0] == "+test=workload"]
     if len(workload) != 1:
-        fail(f"design.json lists {len(workload)} runs with +test=workload")
+        fail(f"{args.design} lists {len(workload)} runs with +test=workload")
     plusargs = workload[0].split()
 
     os.makedirs(args.out, exist_ok=True)

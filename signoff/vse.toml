@@ -1,5 +1,5 @@
 include = ["signoff/vse.limits.toml", "signoff/vse_power.toml"]
-design = "design.json"
+design = "patches/design.json"
 patience = 4
 
 [files]
