@@ -35,7 +35,8 @@ Ports
      - in
      - 2
      - west
-     - bit 0 configuration packet, bit 1 start of frame
+     - bit 0 configuration packet, bit 1 start of frame, on a line's first
+       beat; bit 1 is ignored on a configuration packet
    * - ``s_axis_tlast``
      - in
      - 1
@@ -139,16 +140,20 @@ flagged or not.
 - A line whose ``tlast`` comes before beat ``W - 1`` is short. It is
   discarded, is not counted as a line, and sets ``status_bad_line``. Its
   start-of-frame flag is discarded with it.
-- A line with no ``tlast`` on beat ``W - 1`` is long. It renders with its
-  first ``W`` pixels, the beats after them up to and including ``tlast`` are
-  discarded, and ``status_bad_line`` is set.
+- A line with no ``tlast`` on beat ``W - 1`` is long. It is complete, and
+  renders, at beat ``W - 1``, with its first ``W`` pixels. The beats after them
+  up to and including ``tlast`` are discarded, and ``status_bad_line`` is set.
 
 Configuration beats (``s_axis_tuser[0] = 1``) each write one register:
 ``s_axis_tdata[39:32]`` is the address and ``s_axis_tdata[31:0]`` the data.
 A configuration packet waits at the input until every line received before it
 has been rendered and the render pipeline and the output skid buffer are
-empty, and is then written one beat a cycle. Configuration is therefore applied in stream order, and no pass
-ever sees a register or matrix change.
+empty, and is then written one beat a cycle, from the cycle in which
+``status_idle`` rises. Meanwhile up to three beats of the packet, or of the
+packets behind it, enter the input buffer, and ``s_axis_tready`` then stays low
+until it rises together with ``status_idle``. None of these beats acts early.
+Configuration is therefore applied in stream order, and no pass ever sees a
+register or matrix change.
 
 Registers
 ---------
@@ -233,16 +238,14 @@ the address counts up by one (63 wraps to 0) and the next eight writes fill
 the next word. ``PHASE0`` is used as written, including values of 3 pixels or
 more. A change of ``WIDTH``, ``SLANT``, ``PHASE0`` or ``HOFFSET`` between the
 lines of a frame leaves the vertical history of that frame undefined. The line
-index wraps from 2047 to 0 without restarting the history.
+index wraps from 2047 to 0 without restarting the history, the phase or the
+frame marker.
 The matrix memory is not reset, so a view rendered before its words are
 written gives undefined values.
 
-``BORDER`` is new in release 1.2. It is written by a configuration beat like
-every other register, so it applies to every pass of the lines received after
-its packet and to none before. With ``BORDER`` at zero the output is that of
-release 1.1 bit for bit. Release 1.1 has no register at 0x05 and ignores a
-write there, as it does any unlisted address, so its holes at position 0 are
-always black.
+``BORDER`` is written by a configuration beat like every other register, so
+it applies to every pass of the lines received after its packet and to none
+before.
 
 Subpixel stream
 ---------------
@@ -267,10 +270,40 @@ Status
 ------
 
 The sticky flags are set by the events of the specification and are cleared
-by a reset or a write to ``STATUS_CLEAR``. A flag set and cleared in the same
-cycle is set. ``status_view`` is 0 after a reset and takes a pass's view when
-the pass starts. Every status output comes from its own register, so each
-follows its internal condition by one cycle.
+by a reset or a write to ``STATUS_CLEAR``. A clear acts at the stage where the
+input raises its line events, so clears and flag events act in stream order. A
+bad line right behind the clear in the stream keeps ``status_bad_line`` set,
+and a bad line before it is cleared. A flag set and cleared in the same cycle
+is set. ``status_view`` is 0 after a reset and takes a pass's view when the
+pass starts.
+
+Every status output comes from its own register. The lags below count rising
+edges from the edge at which the beat moves, or the other output changes, to
+the edge at which the output changes. A source beat that waits in the input
+buffer acts later by its wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - change
+     - lag
+   * - ``status_idle``
+     - falls
+     - 4 cycles after the last beat of a line is accepted (beat ``W - 1`` of
+       a long line)
+   * - ``status_idle``
+     - rises
+     - 4 cycles after the last output beat is accepted, or 26 cycles after
+       ``status_pass_active`` falls, whichever is later. The second is the
+       later one where a pass reads past its last beat.
+   * - ``status_bad_line``
+     - rises
+     - 3 cycles after the beat that ends a bad line is accepted (``tlast`` of
+       a short line, beat ``W - 1`` of a long line)
+   * - sticky flags
+     - fall
+     - 3 cycles after a ``STATUS_CLEAR`` beat is accepted
 
 Requests that meet
 ------------------
@@ -298,9 +331,9 @@ Requests that meet
      - the packet waits until every earlier line is rendered; a pass never
        sees a change
    * - a new line while both line-buffer halves hold lines
-     - ``s_axis_tready`` stays low for pixel beats until a half is free; a
-       half is free in the cycle after its line's sixth pass has read its last
-       pixel
+     - up to three beats of the line enter the input buffer, and
+       ``s_axis_tready`` then stays low until a half is free. A half is free
+       in the cycle after its line's sixth pass has read its last pixel.
    * - line-memory read and write of one view
      - the vertical taps always see the three previous lines; the write of
        line ``n`` never overtakes a read of line ``n - 3``
@@ -316,14 +349,19 @@ which ``rst_core_n`` is low, and ``R0`` the first at which it is high again.
 - ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the synchronised reset
   after their port registers, so both are low in the cycles after ``E1``, and
   no beat moves on either stream at ``E2`` or later while the reset lasts.
-- Source beats accepted at ``E0`` and ``E1`` are discarded. Output beats may
-  still move at ``E0`` and ``E1``; they belong to the interrupted pass, which
-  is never completed.
+- A reset discards every source beat not yet written at ``E1``: the lines not
+  yet rendered, the beats that wait at the input (a configuration packet
+  waiting behind lines among them), and configuration beats accepted at
+  ``E0 - 3`` or later, so a matrix word that such a beat completes keeps its
+  old value. Output beats may still move at ``E0`` and ``E1``. They belong to
+  the interrupted pass, which is never completed.
 - The reset acts at ``E2``. Every register, gated or not, takes its reset
   value; the memories keep their contents, and none is written while the
   synchronised reset is high. ``rst_core_n`` must stay low for at least three
   cycles. Since the pin is asynchronous, ``E0`` is the first edge at which the
   synchroniser samples it low.
+- From ``E2`` on, ``status_idle`` is high, the other status outputs are low
+  and ``status_view`` is 0.
 - ``s_axis_tready`` rises at ``R2``, so a beat offered from then on is
   accepted at ``R3``. ``m_axis_tvalid`` stays low until a new line has been
   rendered.

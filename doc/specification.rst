@@ -12,9 +12,9 @@ cycle. The block is one flat hard macro in ASAP7, clocked by ``clk_core`` at
 The ports, the register map, the beat formats and the outcome of requests
 that meet on one resource are given in the interface description. This
 document gives the arithmetic, the pipeline, the floorplan and the clocking.
-The reference model in ``model/``, with the release 1.2 patch in ``eco/``,
-follows it bit for bit. This is release 1.2, whose function differs from
-release 1.1 only by the border color of the hole rule (see Normalizer).
+The reference model follows it bit for bit. This is release 1.3, whose RTL,
+testbench and model are release 1.1's with the patches in ``patches/``
+applied (see the README).
 
 Views and lattice
 -----------------
@@ -90,7 +90,7 @@ halves also round towards plus infinity. ``clamp(v, a, b)`` limits ``v`` to
      - source pixels, -128 to 127
    * - phase ``PHASE0``
      - unsigned 18 bits, F = 16
-     - source pixels, written below 3
+     - source pixels, below 4
    * - slant ``SLANT``
      - unsigned 16 bits, F = 16
      - source pixels per line, below 1
@@ -200,11 +200,12 @@ With a steady lead ``L`` the disparity ``floor(x2) - x`` lands whole from
 pass reads one pixel every cycle. A forward jump of the disparity, such as an
 object edge or a line whose first pixels are far nearer than ``L0`` allows,
 is followed at once at one cycle per position. A backward step is followed by
-one position a pixel, so the entry count bounds how far the disparity may fall
-between neighbouring pixels, and not the disparity range of the pass. Since
-every extra slot drains a position of its own, a pass has at most
-``W + 127`` of them. A gentle slope that rises from 0 to 40 pixels across the
-line costs 40 cycles.
+one position a pixel. It loses nothing while the new near tap lies after the
+last drained position. That allows ``N - 3`` pixels from the top of the band
+(as after an up-step), and one pixel once down-steps have brought the window's
+start to the near tap. Since every extra slot drains a position of its own, a
+pass has at most ``W + 127`` of them. A gentle slope that rises from 0 to 40
+pixels across the line costs 40 cycles.
 
 Tap rules
 ~~~~~~~~~
@@ -223,15 +224,15 @@ slot's window and its entry.
   sees the entry as empty, and its write wins over the clear.
 - Otherwise, with tap depth ``dt``, weight ``w`` and entry depth ``De``:
 
-  ============================  ==============================================
-  condition                     result
-  ============================  ==============================================
-  entry empty                   replace: sums = products, Ws = w, De = dt
-  dt > De + T                   replace
-  dt + T < De                   keep the entry (the tap is hidden)
-  otherwise, Ws + w <= 64       accumulate: sums += products, Ws += w
-  otherwise                     keep the entry (weight ceiling)
-  ============================  ==============================================
+  =================================  ==============================================
+  condition (exact sums, up to 510)  result
+  =================================  ==============================================
+  entry empty                        replace: sums = products, Ws = w, De = dt
+  dt > De + T                        replace
+  dt + T < De                        keep the entry (the tap is hidden)
+  otherwise, Ws + w <= 64            accumulate: sums += products, Ws += w
+  otherwise                          keep the entry (weight ceiling)
+  =================================  ==============================================
 
 The ceiling of 64 keeps every color sum at or below 64 x 1023 = 65,472, so no
 sum can overflow 16 bits. The entry depth does not change on accumulation.
@@ -252,8 +253,7 @@ A position with ``Ws = 0`` is a hole. A hole at position 0 of a pass takes
 the color in ``BORDER``. Every other hole takes the color emitted for the
 position before it in the same pass, so a run of holes repeats the last filled
 color, and a run that starts at position 0 repeats ``BORDER``. With
-``BORDER`` at zero a hole at position 0 is black, as it always is in release
-1.1, and the output is that of release 1.1 bit for bit.
+``BORDER`` at zero a hole at position 0 is black.
 
 Horizontal filter
 -----------------
@@ -289,7 +289,9 @@ with the same channel of the view pixels along the slant on the three previous
 lines of the same view. Because ``phi`` grows by ``SLANT`` a line, site ``j``
 of line ``n`` meets the slant on line ``n - k`` at site ``j - o_k``, where
 ``o_k`` is 1 if ``phi`` wrapped on any of lines ``n - k + 1`` to ``n``, else 0.
-A slant below one pixel a line wraps at most once in three lines::
+With a slant below one pixel a line, and with ``PHASE0`` below 3 pixels,
+``phi`` wraps at most once in three lines. A second wrap within three lines
+still counts as one::
 
     o_1 = wrap_n
     o_2 = wrap_n | wrap_(n-1)
@@ -434,7 +436,9 @@ Memories
    * - fakeram7_256x256
      - 6
      - one per view: three lines of ``W / 3`` view pixels, eight 30-bit view
-       pixels a word; line ``n`` in words ``80 (n mod 3)`` onwards
+       pixels a word. A line in slot ``s`` is in words ``80 s`` onwards. The
+       slot is 0 on a frame's first line and steps by one, modulo 3, every
+       line, also where the line index wraps from 2047 to 0.
      - 240 of 256
 
 The matrix memory is written only while no pass runs. A line memory sees
@@ -450,8 +454,7 @@ synchroniser, whose output is the synchronous reset of every register that
 needs one. All flops are plain scan flops. The synchronised reset is ORed into
 every clock-gate enable and every register-file write enable, so gated
 registers see it, and ``rst_core_n`` must stay low for at least three cycles.
-No memory is written in a cycle in which the synchronised reset is high, so a
-beat taken just before the reset acts writes nothing.
+No memory is written in a cycle in which the synchronised reset is high.
 In test mode (``scan_mode`` high) the reset is held inactive. The port
 behaviour around a reset is given in the interface description.
 
@@ -544,12 +547,6 @@ The tree is built as follows.
   the first tree on the frozen netlist had a mean insertion of 407 ps at SS,
   and SLVT brings it near 330 ps for about 1,700 cells.
 
-Release 1.2 keeps this tree and adds one gate, ``u_border_gate`` for the 30
-``BORDER`` flops. It is the flow's gate cell, placed at the centre of its flops
-and clocked from the net that clocks ``u_tolerance_gate``, which the tree
-already balances for a gate. On a flop leaf net the gate would delay its flops
-by a gate delay, more than the skew that release 1.1 leaves free.
-
 Power
 -----
 
@@ -577,8 +574,8 @@ Budgets
   set after the first synthesis to come nearest that figure. The first
   synthesis gave 67,146 cells at 16 entries and 65,208 at 12 (buffers and
   ties included), so the block has 12 entries. A steady lead then lands
-  disparities from ``L + 1`` to ``L + 9`` whole, and a backward disparity step
-  of up to 8 pixels between neighbouring pixels loses nothing.
+  disparities from ``L + 1`` to ``L + 9`` whole, and a backward step of up to
+  9 pixels from the top of that band loses nothing (see Lead steps).
 
 Test
 ----
@@ -586,9 +583,7 @@ Test
 Every flop except the two of the reset synchroniser becomes a scan flop,
 stitched into eight chains by location from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. In ``func`` mode ``scan_en`` and ``scan_mode`` are 0. In
-``shift`` mode both are 1 and ``clk_core`` runs at 10 ns. In release 1.2 the
-30 ``BORDER`` flops join the existing chains, so that no chain is more than
-one flop longer than another.
+``shift`` mode both are 1 and ``clk_core`` runs at 10 ns.
 
 Throughput
 ----------
