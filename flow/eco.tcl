@@ -39,7 +39,8 @@ proc electrical_text {counts} {
 # Sign-off holds clock slew to 60 ps at TT, and this session times SS and FF. In the run of the record
 # "Second closure pass" the worst clock pin at TT, 60.8 ps, behind a gate that drives 32 flops within
 # 8 um, read 77.0 ps at SS, so the ECO holds every register and gate clock pin to a target at SS that
-# stands about 5 ps under the limit at TT. The driver of each pin over it is sized up.
+# stands about 5 ps under the limit at TT. The driver of each pin over it is sized up, or shares its
+# loads with a copy of itself where it has no larger size.
 set clock_larger [dict create \
   ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL \
   ICGx4_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL \
@@ -58,6 +59,163 @@ proc slow_clock_drivers {target} {
     }
   }
   return [dict keys $drivers]
+}
+
+# A clock buffer already at its largest size shares its loads with a copy of itself. The loads fall into
+# two groups around the two that lie farthest apart; the copy takes the group farther from the buffer,
+# and each of the two goes to the centre of its group. Both stay at the same level of the tree, so no
+# load gets a buffer delay more. In the run of the record "Release 1.3" clknet_3_7_0_clk_root spanned
+# 158 um of macro clock buffers and leaves from one BUFx16f, and read 92.8 ps at its far loads at SS.
+proc split_clock_driver {name} {
+  set block $::block
+  set inst [$block findInst $name]
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 4} {
+    puts "ECO: clock driver $name has [llength $loads] loads, too few to share"
+    return {}
+  }
+  set points {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set far 0
+  set seeds {0 1}
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
+      lassign [lindex $points $i] x0 y0
+      lassign [lindex $points $j] x1 y1
+      set distance [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+      if {$distance > $far} {
+        set far $distance
+        set seeds [list $i $j]
+      }
+    }
+  }
+  set centres [list [lindex $points [lindex $seeds 0]] [lindex $points [lindex $seeds 1]]]
+  for {set round 0} {$round < 10} {incr round} {
+    set groups {{} {}}
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance {}
+      foreach centre $centres index {0 1} {
+        lassign $centre cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set centres {}
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach point $group {
+        lassign $point x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+  }
+  lassign [$inst getLocation] ix iy
+  set away 0
+  set away_distance -1
+  foreach centre $centres index {0 1} {
+    lassign $centre cx cy
+    set distance [expr {abs($ix - $cx) + abs($iy - $cy)}]
+    if {$distance > $away_distance} {
+      set away $index
+      set away_distance $distance
+    }
+  }
+  set master [$inst getMaster]
+  set copy [odb::dbInst_create $block $master "${name}_share"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_share"]
+  $copy_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $copy_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm Y] connect $copy_net
+  set moved 0
+  foreach iterm $loads point $points {
+    lassign $point x y
+    lassign [lindex $centres $away] ax ay
+    lassign [lindex $centres [expr {1 - $away}]] hx hy
+    if {abs($x - $ax) + abs($y - $ay) < abs($x - $hx) + abs($y - $hy)} {
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr moved
+    }
+  }
+  set half [expr {[$master getWidth] / 2}]
+  lassign [lindex $centres $away] ax ay
+  $copy setLocation [expr {$ax - $half}] $ay
+  $copy setPlacementStatus PLACED
+  lassign [lindex $centres [expr {1 - $away}]] hx hy
+  $inst setLocation [expr {$hx - $half}] $hy
+  puts [format "ECO: clock driver %s at its largest size shares its %d loads: %d to %s at (%.1f, %.1f), %d stay, moved to (%.1f, %.1f)" \
+    $name [llength $loads] $moved [$copy getName] [expr {$ax / 1000.0}] [expr {$ay / 1000.0}] \
+    [expr {[llength $loads] - $moved}] [expr {$hx / 1000.0}] [expr {$hy / 1000.0}]]
+  return [list $inst $copy]
+}
+
+# PORT REGISTERS
+# The port budgets count from the mean flop arrival, and the own clock report holds every port register
+# within 25 ps of it at each corner. In the run of the record "Release 1.3" the routed tree put the three
+# status flags 25.8 ps before the mean at SS, on a leaf net that also clocks the splat's stall register.
+# The port registers of a leaf net that lie more than VSE_ECO_PORT_EARLY ps before the mean at SS share
+# one delay buffer in front of their clock pins, and the rest of the net stays as it is.
+set port_early $::env(VSE_ECO_PORT_EARLY)
+set port_clock_pins {}
+foreach port [get_ports {s_axis_* m_axis_* status_*}] {
+  if {[get_property $port direction] eq "input"} {
+    set ends [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set ends [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach end $ends {
+    if {[get_property $end is_port]} continue
+    foreach pin [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock"] {
+      dict set port_clock_pins [get_full_name $pin] 1
+    }
+  }
+}
+
+# The late arrival at SS, the latest of the session's corners.
+proc early_port_registers {early} {
+  set sum 0.0
+  set count 0
+  set ports {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    if {[dict exists $::port_clock_pins [get_full_name $pin]]} {
+      lappend ports $pin $arrival
+    }
+  }
+  set mean [expr {$sum / $count}]
+  set nets [dict create]
+  foreach {pin arrival} $ports {
+    if {$arrival < $mean - $early} {
+      dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $nets
 }
 
 # The worst setup and hold slack of each corner, in the SDC's ps, as {corner check slack ...}.
@@ -103,7 +261,9 @@ puts "ECO: before: [electrical_text $electrical_before]"
 set needs_design [expr {[lindex $electrical_before 0] > 0 || [lindex $electrical_before 1] > 0}]
 set clock_drivers [slow_clock_drivers $clock_slew_target]
 puts "ECO: before: [llength $clock_drivers] clock drivers with a clock pin over $clock_slew_target ps at SS"
-set needs_clock [expr {[llength $clock_drivers] > 0}]
+set early_ports [early_port_registers $port_early]
+puts "ECO: before: [dict size $early_ports] leaf nets with port registers over $port_early ps before the mean at SS"
+set needs_clock [expr {[llength $clock_drivers] > 0 || [dict size $early_ports] > 0}]
 
 if {!$needs_setup && !$needs_hold && !$needs_design && !$needs_clock} {
   puts "ECO: both corners meet their margins and no pin is over its limit; the routed database stands"
@@ -136,15 +296,32 @@ set pins_before [net_pins]
 set masters_before [inst_masters]
 
 global_route -start_incremental
+set shared_drivers {}
 foreach name $clock_drivers {
   set cell [get_cells $name]
   set master [get_property $cell ref_name]
   if {[dict exists $clock_larger $master]} {
     replace_cell $cell [dict get $clock_larger $master]
     puts "ECO: clock driver $name from $master to [dict get $clock_larger $master]"
+  } elseif {[string match BUF* $master]} {
+    lappend shared_drivers {*}[split_clock_driver $name]
   } else {
     puts "ECO: clock driver $name ($master) has no larger size in the list"
   }
+}
+dict for {net pins} $early_ports {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell $::env(VSE_SKEW_BUFFER) -net $net -load_pins $pins \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+    -buffer_name clk_port_delay -net_name clk_port_delay_net
+  puts "ECO: [llength $pins] port registers of $net behind a delay buffer"
 }
 if {$needs_design} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -164,7 +341,8 @@ set changed_insts {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [lsearch -exact $shared_drivers $inst] < 0} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -454,6 +632,8 @@ report_worst after
 set electrical_after [electrical_counts]
 set clock_drivers_after [slow_clock_drivers $clock_slew_target]
 puts "ECO: after: [llength $clock_drivers_after] clock drivers with a clock pin over $clock_slew_target ps at SS"
+set early_ports_after [early_port_registers $port_early]
+puts "ECO: after: [dict size $early_ports_after] leaf nets with port registers over $port_early ps before the mean at SS"
 puts "ECO: before: [slack_text $before]; [electrical_text $electrical_before]"
 puts "ECO: after: [slack_text $after]; [electrical_text $electrical_after]"
 file delete $spef
@@ -472,6 +652,9 @@ foreach kind {slew capacitance} count_before $electrical_before count_after $ele
 }
 if {[llength $clock_drivers_after] > [llength $clock_drivers]} {
   lappend worse "clock slew"
+}
+if {[dict size $early_ports_after] > [dict size $early_ports]} {
+  lappend worse "port registers"
 }
 if {$violations || [llength $worse]} {
   puts "ECO: patch rejected ([llength $worse] checks worse: [join $worse {, }]); the routed database stands"

@@ -13,7 +13,9 @@ VSE_ECO_SETUP_MARGIN ?= 5
 VSE_ECO_HOLD_MARGIN ?= 5
 # The clock slew (ps) at SS that every register and gate clock pin is held under, for 60 ps at TT.
 VSE_ECO_CLOCK_SLEW ?= 70
-ECO_HASH := $(call text_hash,$(ROUTE_HASH) $(VSE_ECO_SETUP_MARGIN) $(VSE_ECO_HOLD_MARGIN) $(VSE_ECO_CLOCK_SLEW) \
+# Port registers further than this (ps) before the mean flop arrival at SS get a delay buffer, for 25 ps.
+VSE_ECO_PORT_EARLY ?= 23
+ECO_HASH := $(call text_hash,$(ROUTE_HASH) $(VSE_ECO_SETUP_MARGIN) $(VSE_ECO_HOLD_MARGIN) $(VSE_ECO_CLOCK_SLEW) $(VSE_ECO_PORT_EARLY) \
   $(call flow_hash,flow/eco_extract.tcl flow/eco.tcl flow/layer_rc.tcl flow/v1_keepout.tcl))
 FINAL_HASH := $(call text_hash,$(ECO_HASH) $(call flow_hash,flow/final_spef.tcl flow/layer_rc.tcl))
 
@@ -69,7 +71,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  VSE_ECO_SETUP_MARGIN=$(VSE_ECO_SETUP_MARGIN) VSE_ECO_HOLD_MARGIN=$(VSE_ECO_HOLD_MARGIN) \
-	  VSE_ECO_CLOCK_SLEW=$(VSE_ECO_CLOCK_SLEW) > /dev/null
+	  VSE_ECO_CLOCK_SLEW=$(VSE_ECO_CLOCK_SLEW) VSE_ECO_PORT_EARLY=$(VSE_ECO_PORT_EARLY) > /dev/null
 	grep '^ECO:' $(FLOW_LOGS)/5_4_eco.log
 	grep -q '^ECO: \(patch taken\|patch rejected\|both corners meet\)' $(FLOW_LOGS)/5_4_eco.log
 	if [ -s $(FLOW_RESULTS)/5_eco.odb ]; then \
