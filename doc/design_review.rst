@@ -262,9 +262,10 @@ that covers it. Bench runs are named by their ``+test`` argument.
        balances for a gate. The clock report runs, strict, on the placed ECO
        before routing and on the final one.
      - own clock check on the placed ECO: met, 71.0 ps of skew at SS and
-       47.0 ps of clock slew at TT with placement parasitics; on the final
-       ECO database not run, since the ECO route is open (run record
-       "Release 1.2")
+       47.0 ps of clock slew at TT with placement parasitics; never on a
+       final ECO database, since the ECO route did not come clean and
+       release 1.3 replaced the ECO by a new layout (run records "Release
+       1.2" and "Release 1.3")
    * - ECO-2
      - Copying the changed registers' cones removes start cells: the cone of
        ``norm_color`` is the whole rounding stage, several hundred cells, over
@@ -277,7 +278,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
        moved or removed.
      - on the placed ECO: sign-off ``equiv`` passed (6 of 6) and ``frozen``
        passed placement (no start cell moved or removed), 178 cells added;
-       the final ECO database's run is open
+       no final ECO database (release 1.3 is a new layout)
    * - ECO-3
      - Fill and decap names under ``except`` would fail the frozen check,
        since the placement item compares only cells with signal pins and an
@@ -308,5 +309,5 @@ that covers it. Bench runs are named by their ``+test`` argument.
        output folder, until the windows judged together cover 90% of the die.
      - ``make drc-cover``: not met. Six draws on release 1.1's GDS judged
        289 of 696 windows (41.5%), no marker; the draw favours windows with
-       cells, and 90% needs about 91 draws by an estimate. Release 1.2 has no
-       GDS yet.
+       cells, and 90% needs about 91 draws by an estimate. Not run on
+       release 1.3's GDS.

@@ -7,10 +7,9 @@ it, time it at the top level and bring it up. Ports, registers and beat
 formats are in the interface description, and the arithmetic and floorplan in
 the specification.
 
-The block is signed off at release 1.1 (see the README). Every figure here
-comes from the final database of its release run (run record "Launcher floor
-in the clock tree, and the release run of 1.1"), unless a figure names
-another run.
+These notes are for release 1.3 (see the README for its sign-off state).
+Every figure here comes from its final database, built by ``make signoff``
+(run record "Release 1.3"), unless a figure names another run.
 
 Views
 -----
@@ -19,9 +18,7 @@ Views
 flow's final database. ``VIEWS_DB`` names another database (its GDS and SPEF
 are taken from beside it), and then no flow stage is run. Every view is
 listed with its size and SHA-256 in ``manifest.txt`` once the read-back check
-passes. The run record of release 1.1 lists the manifest of its views; for
-release 1.0 the check failed (see below), and the run record "ECO in the
-chain and the release run" lists each view's size and checksum instead.
+passes. The run record "Release 1.3" lists the manifest of its views.
 
 .. list-table::
    :header-rows: 1
@@ -118,41 +115,34 @@ corner and mode:
 fails on each, and the FF view must fail only on the early arrival, on every
 output with an arc.
 
-Largest differences of the views check with the views of commit
-``f059d98``, run on release 1.1's final database (model minus block with
-OCV, from ``compare_*.txt``, functional mode; the shift mode lies within
-1.00 ps). The column "before" gives release 1.1's nominal views compared the
-same way:
+Largest differences of the views check on release 1.3's final database
+(model minus block with OCV, from ``compare_*.txt``, functional mode; the
+shift mode lies within 0.74 ps):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - arrival judged
-     - after
-     - before
-     - setup and hold after
+     - largest difference
+     - setup and hold
    * - SS
      - late
-     - -0.73 ps (``status_idle``)
-     - -31.5 ps (``s_axis_tready``)
+     - -0.71 ps (``status_idle``)
      - within 0.01 ps
    * - FF
      - early
-     - -0.65 ps (``status_view[2]``); ``m_axis_tvalid`` -0.51 ps
-     - +98.8 ps (``m_axis_tvalid``)
+     - -0.66 ps (``status_idle``)
      - within 0.01 ps
    * - TT
      - late
-     - -0.73 ps (``status_view[2]``)
-     - -23.8 ps (``s_axis_tready``)
+     - -0.73 ps (``status_idle``)
      - within 0.01 ps
 
 At FF the early arrivals of the view lie before the block's, which is safe
-for hold. At SS and TT the late arrivals lie up to 0.73 ps (1.00 ps in shift
+for hold. At SS and TT the late arrivals lie up to 0.73 ps (0.74 ps in shift
 mode) before the block's, which is optimistic for setup by that much, within
-the 5 ps of the check; release 1.1's views had the same error. Release 1.1's
-views, judged this way, would give 262 errors at each corner.
+the 5 ps of the check.
 
 Outline and pins
 ----------------
@@ -217,17 +207,17 @@ insertion delay in the Liberty views (``min_clock_tree_path`` and
      - latest flop
      - mean flop arrival
    * - SS
-     - 257.8 ps
-     - 324.3 ps
-     - 304.6 ps
+     - 257.1 ps
+     - 312.9 ps
+     - 294.3 ps
    * - TT
-     - 204.1 ps
-     - 257.3 ps
-     - 240.1 ps
+     - 203.5 ps
+     - 248.7 ps
+     - 231.8 ps
    * - FF
-     - 175.1 ps
-     - 221.4 ps
-     - 205.3 ps
+     - 174.6 ps
+     - 214.8 ps
+     - 198.3 ps
 
 The arrivals are from the clock report of the final database with its SPEF
 at each corner (the project's own clock check), which counts the
@@ -241,8 +231,8 @@ Port budgets count from the clock arrival at the block's port registers. Every
 stream port has its own register next to its pin. In release 1.0 the status
 outputs' registers and output buffers sat 56 um from their pins, which their
 budget absorbs; from commit ``324d8dc`` on, every port buffer sits beside its
-pin. The port registers' clock pins lie within 15.5 ps of the mean arrival
-at SS (13.0 ps at TT, 11.9 ps at FF).
+pin. The port registers' clock pins lie within 8.8 ps of the mean arrival
+at SS (5.8 ps at TT, 5.4 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -252,22 +242,22 @@ at SS (13.0 ps at TT, 11.9 ps at FF).
      - worst setup slack at SS
    * - source stream inputs
      - 423 ps
-     - 190.7 ps (``s_axis_tvalid``)
+     - 201.2 ps (``s_axis_tvalid``)
    * - ``s_axis_tready``
      - 423 ps
-     - 158.5 ps
+     - 195.9 ps
    * - ``m_axis_tready``
      - 376 ps
-     - 174.5 ps
+     - 178.6 ps
    * - subpixel stream outputs
      - 376 ps
-     - 217.2 ps (``m_axis_tvalid``)
+     - 216.6 ps (``m_axis_tvalid``)
    * - status outputs
      - 330 ps
-     - 337.8 ps (``status_tap_dropped``)
+     - 313.1 ps (``status_tap_dropped``)
 
-The slacks come from the path list of the sign-off command's timing of the
-release run of 1.1, in the functional mode at SS with extracted parasitics
+The slacks come from the path list of the sign-off command's timing of
+release 1.3's final database, in the functional mode at SS with extracted parasitics
 and OCV, read by ``scripts/port_slacks.py`` (the worst listed path that
 starts or ends at a port of each interface).
 
@@ -285,9 +275,9 @@ It must stay low for at least three cycles. The scan pins are static in
 functional mode and carry only a path delay of one period there, so the
 functional view has no arcs for ``scan_en`` and ``scan_mode``.
 
-``scan_en`` is buffered at its pin and drives a tree of 370 buffers to its
-10,208 loads (9,667 scan flops and 541 clock gates, counted by a probe of
-the release run's final database), so its pin presents one buffer input.
+``scan_en`` is buffered at its pin and drives a tree of 368 buffers to its
+10,227 loads (9,730 scan flops and 497 clock gates, counted by a probe of
+the final database), so its pin presents one buffer input.
 
 Power
 -----
@@ -301,11 +291,11 @@ apart over a 16 um pad. The top's grid should feed the straps the same way.
 The IR-drop budget of the block is the specification's 3% of the supply per
 rail, counted from its M9 pins. The top's own drop to the block adds to it.
 
-Power in the sustained workload is 53.6 mW at the typical corner. Of this,
-27.5 mW is the nine SRAMs at their given powers, an estimate, 8.7 mW is the
-clock and 0.3 mW is leakage. The same run read a static drop of 2.31% on
-``VDD`` and 2.41% on ``VSS``, within the 3% limit, both worst at
-``clkbuf_3_7_0_clk_root`` near (130.0, 227.0) um.
+Power in the sustained workload is 52.4 mW at the typical corner. Of this,
+27.5 mW is the nine SRAMs at their given powers, an estimate, 7.2 mW is the
+clock and 0.3 mW is leakage. The same run read a static drop of 2.04% on
+``VDD`` and 2.31% on ``VSS``, within the 3% limit, both worst near
+(129.0, 136.0) um, at ``clkbuf_leaf_41_clk_root`` and ``u_vfilter/_8761_``.
 
 Reset
 -----
@@ -319,24 +309,22 @@ register returns to its reset value. A configuration packet must therefore
 follow each reset before pixels. The interface description gives the edges
 exactly.
 
-Border colour
--------------
+Changes from release 1.1
+------------------------
 
-Release 1.2 adds ``BORDER`` at address 0x05 (red in bits 9:0, green in 19:10,
-blue in 29:20). A hole at position 0 of a pass takes this colour, and so does
-every hole of a run that starts there. With ``BORDER`` at zero, or never
-written, the output is that of release 1.1 bit for bit.
+A top that integrated release 1.1 needs to know four things:
 
-- Release 1.1 ignores a write to 0x05, so one configuration stream can serve
-  both releases. A stream that wrote stray data to 0x05 must drop that write
-  before it moves to release 1.2, since the data now becomes the border
-  colour.
-- ``BORDER`` returns to zero at every reset, like the other registers, so the
-  configuration packet that follows a reset must write it again.
-- Release 1.2 is made as an ECO on release 1.1's layout that keeps ports,
-  pins, outline, supply grid and every start cell's place. It is not signed
-  off yet (its route is open, see the README), so the views and figures in
-  these notes are release 1.1's.
+- ``BORDER`` (address 0x05, red in bits 9:0, green in 19:10, blue in 29:20)
+  colours a hole at position 0 of a pass, and every hole of a run that
+  starts there. It is zero after every reset, which gives release 1.1's
+  black. Release 1.1 ignores a write to 0x05, so a configuration stream that
+  wrote stray data there must drop that write, since the data now becomes
+  the border colour.
+- A ``PHASE0`` of 3 pixels or more, with a positive ``HOFFSET``, now gives
+  the specified samples on line 0 of a frame.
+- A source that flags no frame, or sends frames of more than 2048 lines,
+  keeps the vertical history across the line index's wrap.
+- A bad line right behind a ``STATUS_CLEAR`` keeps ``status_bad_line`` set.
 
 Test
 ----
@@ -351,12 +339,12 @@ views time it.
    * - chains
      - flops each
      - shift at 100 MHz
-   * - 0, 1, 3, 4, 6
-     - 1,208
-     - 12.08 us
-   * - 2, 5, 7
-     - 1,209
-     - 12.09 us
+   * - 0, 1, 2, 4, 5, 6
+     - 1,216
+     - 12.16 us
+   * - 3, 7
+     - 1,217
+     - 12.17 us
 
 The lengths come from ``build/flow/scan_chains.txt`` of the final database.
 The ASAP7 scan flop has only an inverted output, so each chain inverts an odd

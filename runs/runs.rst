@@ -325,3 +325,29 @@ steps are in the last two columns (earlier runs did not record them).
      - ``12_eco_route_first.rst``, ``13_eco_route_second.rst``, ``14_eco_route_third.rst``
      - about 15 minutes a start, 70 minutes for the third attempt until stopped
      - 34.9 GB in the detailed route
+   * - release 1.3: new layout of the mended RTL, working checkout before ``8a00771`` (RTL equal to that commit's ``build/src``)
+     - 12
+     - sign-off: SIGNOFF FAIL, only the record check (power 52.35 mW against release 1.1's 53.64); own clock report missed clock slew at TT (66.2 ps at a gate copy's clock pin) and the port registers at SS (25.8 ps); ECO patch taken
+     - +2.15 (ECO: -0.6 before, +2.2 after, its own extraction)
+     - 0
+     - +2.96 (ECO: -8.4 before, +3.0 after)
+     - 0
+     - 0 judged markers on 140 of 696 windows; router 18,468 to 0 in six iterations, ECO 3 violations for several iterations, then 0
+     - 70,106
+     - 10,143.9
+     - ``15_release_1_3.rst``
+     - synthesis 137 s, floorplan 78 s, global placement 371 s, placement 210 s, tree 250 s, global route 715 s, detailed route 1,736 s, ECO about 25 min, final about 10 min, sign-off about 23 min (drc 1,345 s)
+     - 32.6 GB in detailed route
+   * - release 1.3 with the ECO of ``c65b543`` (clock buffer shared, early port registers delayed), sign-off in the working checkout
+     - 12
+     - sign-off: SIGNOFF PASS (29 passed, record written); every own check passed; ECO patch taken
+     - +2.02 (ECO: -0.6 before, +2.1 after)
+     - 0
+     - +0.98 (ECO: -8.4 before, +1.0 after)
+     - 0
+     - 0 judged markers on 140 of 696 windows; ECO 6,834 / 414 / 224 / 6 / 6 / 0
+     - 70,111
+     - 10,144.7
+     - ``15_release_1_3.rst``
+     - ECO about 27 min, final about 8 min, sign-off about 25 min (drc 1,453 s), own checks about 8 min
+     - not read
