@@ -279,7 +279,17 @@ and ``make views-bad`` failed each bad view as it must. Manifest::
     vse_ss.lib                  84942  6dd8a57b0a919e93130390b10d0b09b174dbef3e247f527e0f323464939876c9
     vse_tt.lib                  84859  7c1efde638057bf528208f2b80bd2aa7a6a6aabb1affbf4e8f1d741df0baa622
 
-Not run: ``make signoff`` from a clean checkout with an empty build folder
-at the final commit (started at ``c65b543``, see the README for its
-outcome), and further drc draws on this GDS (the drc check judged its own
-140 of 696 windows, no marker).
+``make final`` in a clean checkout of ``c65b543`` with an empty build
+folder (95 min 56 s), followed there by ``make signoff`` at ``0d24a3e``,
+whose commits change no input of the flow, gave the same netlist
+(``6_final.v`` equal byte for byte), the same ECO lines and::
+
+    SIGNOFF PASS vse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the lock check (3 of 3) and the record check (17 of 17) passed and
+every own check passed (``16_clean_signoff_summary.txt``). The release run, ``signoff run
+signoff/vse.toml --release`` in that checkout on the same database, gave
+``SIGNOFF PASS vse: 30 passed``.
+
+Not run: further drc draws on this GDS (the drc check judged its own 140 of
+696 windows, no marker).

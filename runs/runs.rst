@@ -351,3 +351,16 @@ steps are in the last two columns (earlier runs did not record them).
      - ``15_release_1_3.rst``
      - ECO about 27 min, final about 8 min, sign-off about 25 min (drc 1,453 s), own checks about 8 min
      - not read
+   * - release 1.3 from a clean checkout: ``make final`` at ``c65b543``, ``make signoff`` at ``0d24a3e``, empty build folder, lock applied
+     - 12
+     - sign-off: SIGNOFF PASS (30 passed, lock and record included); every own check passed; ECO patch taken
+     - +2.02
+     - 0
+     - +0.98
+     - 0
+     - 0 judged markers on 140 of 696 windows; router 0 after six iterations, ECO as in the row above
+     - 70,111
+     - 10,144.7
+     - ``15_release_1_3.rst``
+     - flow 95 min 56 s, sign-off 20 min, own checks about 7 min
+     - not read

@@ -25,14 +25,19 @@ line right behind it), laid out anew with release 1.1's flow, floorplan
 and frozen outline. Its RTL, testbench, model and cases are release 1.1's
 locked files with the patches of `patches/` applied (`make src`).
 
-Release 1.3 passed sign-off in the working checkout: `make signoff
+Release 1.3 is **signed off**. It first passed sign-off in the working checkout: `make signoff
 SIGNOFF_ARGS=--record` at commit `c65b543`, on the final database that the
 flow built there (every stage with 12 threads), gave **SIGNOFF PASS** (29
 passed; sign-off command 1.6d, 8 jobs, extracted parasitics) and every own
 check passed (run record "Release 1.3", `runs/15_signoff_summary.txt`).
-The figures below are from that run and its database. The same `make
-signoff` from a clean checkout with an empty build folder, which is the
-sign-off run proper, had not ended at this commit.
+The figures below are from that run and its database. `make signoff` in
+a clean checkout with an empty build folder (the flow at `c65b543`, the
+sign-off at `0d24a3e`, whose commits change no input of the flow) then gave
+**SIGNOFF PASS** (30 passed, the lock and record checks among them) and
+every own check passed, in about two hours on the build machine; it built
+the same netlist, and every figure that the sign-off command printed came
+out the same (`runs/16_clean_signoff_summary.txt`). The release run `signoff run
+signoff/vse.toml --release` on that database gave **SIGNOFF PASS** (30 passed).
 
 Release 1.2 (the border colour as an ECO on release 1.1's database) was
 never signed off, since its incremental route did not come clean; release
@@ -58,11 +63,11 @@ SIGNOFF PASS from a clean checkout at `48334e4` and in its release run.
 | static IR drop | at most 3% per rail | 2.04% `VDD`, 2.31% `VSS` at 52.4 mW | sign-off |
 | SLVT share | at most 28% of cells | 25.33% | own check, final database |
 | hand-off views | model within 5 ps of the block | within 0.74 ps (late arrival of `scan_out[2]`, shift mode, TT); setup and hold within 0.01 ps; `make views-bad` fails each bad view | own views check |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) at `c65b543` in the working checkout | sign-off, final database |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) at `c65b543` in the working checkout; **SIGNOFF PASS** (30 passed) from a clean checkout of `0d24a3e` and in its release run | sign-off, final database |
 
 ## Status
 
-The block is signed off at release 1.3 in the working checkout (see above).
+The block is signed off at release 1.3 (see above).
 What landed for release 1.3:
 
 - The three RTL mends and the border colour register as patches on the
@@ -82,7 +87,6 @@ What landed for release 1.3:
 
 Open, or shown only in part:
 
-- `make signoff` from a clean checkout with an empty build folder has not ended for release 1.3, so its SIGNOFF PASS rests on the working checkout's build (from the same committed sources, keyed by their content).
 - The hold slack at FF is +0.98 ps, against +4.59 ps in release 1.1, and
   setup +2.02 ps against +5.32 ps: both pass, with less room than before.
 - The drc deck judges 140 of the 696 windows in each draw. On release 1.1's
