@@ -10,12 +10,8 @@ ifneq ($(filter ci,$(MAKECMDGOALS)),)
 export VSE_CI_PLACE := 1
 endif
 
-# Release 1.3 is built from the patched sources in build/src (patches/patches.mk).
-VSE_RTL := $(addprefix $(abspath .)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' patches/design.json))
-
 include model/model.mk
 include flow/flow.mk
-include patches/patches.mk
 -include flow/stages.mk
 include scripts/views.mk
 include scripts/checks.mk
@@ -29,23 +25,23 @@ include scripts/drc_cover.mk
 # need no routed layout, each also on its bad input.
 # .ci/run makes it with six jobs, so the front-end checks run beside the flow, and the checks of the
 # placed database beside each other.
-ci: front-end flow-ci ci-checks-bad early check-floorplan-bad check-cases model-test src-cases-check src-model-test \
+ci: front-end flow-ci ci-checks-bad early check-floorplan-bad check-cases model-test \
   check-four-state check-four-state-bad check-workload check-workload-bad ci-placed-checks
 
 # The scan and threshold-voltage checks read the globally placed database, and start as soon as it exists.
 ci-placed-checks: $(GLOBAL_PLACE_STAMP)
 	$(MAKE) check-vt check-vt-bad check-scan check-scan-bad CHECKS_DB=$(FLOW_CI_DB)
 
-front-end: $(SRC_STAMP)
+front-end:
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/front_end
 
-bench: $(SRC_STAMP)
+bench:
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/bench
 
-mutants: $(SRC_STAMP)
+mutants:
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
-coverage: $(SRC_STAMP)
+coverage:
 	signoff run signoff/vse.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
 early: $(PLACED_ODB) macro-liberty

@@ -49,13 +49,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset +ready=random +valid=random +seed=1",
+      "+test=reset,border_reset +ready=random +valid=random +seed=1",
       "+test=backpressure +ready=long +seed=2",
       "+test=config_midframe +ready=single +valid=random +seed=3",
-      "+test=bad_lines +ready=random +seed=4",
+      "+test=bad_lines,clear_order +ready=random +seed=4",
       "+test=frames +ready=toggle",
-      "+test=window",
-      "+test=edges +ready=random +valid=random +seed=5",
+      "+test=window,line_wrap",
+      "+test=edges,border,phase0_wide +ready=random +valid=random +seed=5",
       "+test=reset_stall +ready=long +seed=6",
       "+test=splat_rules +ready=single +seed=7",
       "+test=off_line +valid=random +seed=8",

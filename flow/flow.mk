@@ -29,8 +29,7 @@ flow_hash = $(firstword $(shell cat $(sort $(1)) /dev/null | sha256sum))
 text_hash = $(firstword $(shell printf '%s' '$(1)' | sha256sum))
 
 FLOW_TOOLS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null) $(FLOW_HOME)
-# The RTL of build/src is keyed by its committed inputs, which exist before the patches are applied.
-FLOW_SOURCES := $(wildcard rtl/*.sv design.json patches/rtl.patch patches/design.json)
+FLOW_SOURCES := $(or $(VSE_RTL),$(wildcard rtl/*.sv rtl/*.svh rtl/*.v)) $(wildcard design.json)
 FLOW_COMMON := flow/config.mk
 
 SYNTH_HASH := $(call text_hash,$(FLOW_TOOLS) $(SYNTH_DONT_USE) $(call flow_hash,$(FLOW_SOURCES) $(FLOW_COMMON) flow/vse_func.sdc flow/vse_flow.sdc flow/synth_keep.tcl))

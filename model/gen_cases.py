@@ -919,6 +919,8 @@ def field_mask(address):
         return 0xFF
     if address == vse.MATRIX_ADDR:
         return 0x3F
+    if address == vse.BORDER:
+        return 0x3FFFFFFF
     if vse.SPLAT_KERNEL <= address < vse.SPLAT_KERNEL + 16:
         return 0xFFFF
     if vse.VIEW_BASE <= address < vse.VIEW_BASE + vse.VIEW_STRIDE * vse.VIEWS:
@@ -932,6 +934,8 @@ def with_junk(rng, writes):
             for address, data in writes]
 
 
+# 0x05 was unlisted before BORDER took it. It stays in the draw, so the case also writes BORDER with bits
+# 31:30 set, and its expected output differs from release 1.1 wherever such a write meets a hole at position 0.
 def junk_writes(rng):
     unlisted = [0x05, 0x0F, 0x46, 0x47, 0x6E, 0x70, 0x7F, 0x80, 0xC3, 0xFF]
     return [(rng.choice(unlisted), rng.randrange(1 << 32)) for _ in range(3)]
@@ -966,6 +970,397 @@ def random_traffic():
     return stimulus, check
 
 
+# BORDER
+
+def border_data(color, spare=0):
+    red, green, blue = color
+    return red | (green << 10) | (blue << 20) | (spare << 30)
+
+
+def configuration_beats(records):
+    """Indices of the configuration beats, with packets found as the block finds them."""
+    indices = []
+    start = True
+    configuration = False
+    for index, record in enumerate(records):
+        if record[0] == RESET:
+            start = True
+        elif record[0] == SOURCE_BEAT:
+            data, user, last = record[1:]
+            if start:
+                configuration = bool(user & 1)
+            if configuration:
+                indices.append(index)
+            start = bool(last)
+    return indices
+
+
+def rewrite(stimulus, change):
+    """Stimulus with every configuration beat replaced by change(index, address, data), a list of writes."""
+    varied = Stimulus()
+    beats = set(configuration_beats(stimulus.records))
+    for index, record in enumerate(stimulus.records):
+        if index not in beats:
+            varied.records.append(record)
+            continue
+        data, user, last = record[1:]
+        writes = change(index, (data >> 32) & 0xFF, data & 0xFFFFFFFF)
+        for number, (address, value) in enumerate(writes):
+            varied.beat((address << 32) | (value & 0xFFFFFFFF), user, int(last and number == len(writes) - 1))
+    return varied
+
+
+def border_writes(stimulus):
+    records = stimulus.records
+    return [index for index in configuration_beats(records) if (records[index][1] >> 32) & 0xFF == vse.BORDER]
+
+
+def change_border(stimulus, value):
+    """Every BORDER write takes value(index, data) as its data."""
+    def change(index, address, data):
+        return [(address, value(index, data) if address == vse.BORDER else data)]
+    return rewrite(stimulus, change)
+
+
+def split_passes(model, expected):
+    """Output beats of every pass, each as (data, user, last)."""
+    beats = []
+    for record in output_beats(expected):
+        if record[2] & 2:
+            beats.append([])
+        beats[-1].append(record[1:])
+    if len(beats) != len(model.passes):
+        raise CaseError("output passes and model passes disagree")
+    return beats
+
+
+def passes_of(stimulus):
+    """Output beats of every pass, and the model's (line, view, stats) of each."""
+    model, expected = simulate(stimulus)
+    return split_passes(model, expected), model.passes
+
+
+def changed_passes(stimulus, variant):
+    """Indices of the passes whose output the variant changes."""
+    beats, _ = passes_of(stimulus)
+    varied, _ = passes_of(variant)
+    require(len(beats) == len(varied), "a BORDER variant renders another number of passes")
+    return {index for index, (one, other) in enumerate(zip(beats, varied)) if one != other}
+
+
+def require_border_bits(stimulus, name):
+    """Each BORDER bit, held at 0 and at 1 in every write, changes the output."""
+    for bit in range(30):
+        for level in (0, 1):
+            variant = change_border(stimulus, lambda index, data: data & ~(1 << bit) | (level << bit))
+            require(changed_passes(stimulus, variant), f"{name}: BORDER bit {bit} held at {level} is not seen")
+
+
+def border_setup(width, disparities, kernel=NARROW_KERNEL):
+    """Each view shifts the background by its disparity in 1/16 pixel, and depths of 128 or more 6 pixels further."""
+    setup = Setup(width)
+    setup.splat_kernel = kernel
+    setup.tolerance = 8
+    for view, disparity in enumerate(disparities):
+        words = [shift_word(disparity + (96 if interval >= 4 else 0)) for interval in range(vse.INTERVALS)]
+        setup.set_view_words(view, words)
+        settings = setup.views[view]
+        settings.lead = (disparity >> 4) - 2
+        settings.slant = pixels_per(Fraction(2 + view, 9))
+        settings.vphase = (view, 2 * view + 1, 15 - view)
+        settings.rowsel = ((view >> 1) & 1, view & 1, 1 - (view & 1))
+    return setup
+
+
+def border_line(width, line, objects=()):
+    pixels = []
+    for x in range(width):
+        depth = 60 + (x * 7 + line * 3) % 40
+        for start, end in objects:
+            if start <= x < end:
+                depth = 200
+        pixels.append(((x * 43 + line * 97 + 11) % 1024, (700 + x * 29 - line * 61) % 1024,
+                       (x * x * 5 + line * 13) % 1024, depth))
+    return pixels
+
+
+BORDER_COLORS = [(0x155, 0x2AA, 0x0F0), (0x2AA, 0x155, 0x30F), (0x3FF, 0x000, 0x1C7), (0x000, 0x3FF, 0x238),
+                 (0x0CC, 0x333, 0x3C3)]
+
+
+def border():
+    width = 24
+    stimulus = Stimulus()
+
+    # Holes at position 0 in every view, a run from position 0 in view 2, holes inside the line
+    setup = border_setup(width, [2 * 16, 3 * 16 + 5, 8 * 16 + 9, 2 * 16 + 12, 5 * 16, 4 * 16 + 3])
+    for view in range(vse.VIEWS):
+        setup.views[view].hoffset = (view - 3, 2 * view - 6, 4 - view)
+    stimulus.packet([(vse.BORDER, border_data(BORDER_COLORS[0], spare=2))] + setup.writes())
+    stimulus.line(border_line(width, 0, [(12, 16)]), frame_start=True)
+
+    # Rewritten between lines, then writes to the addresses next to 0x05
+    stimulus.packet([(vse.BORDER, border_data(BORDER_COLORS[1]))])
+    stimulus.line(border_line(width, 1, [(13, 17)]))
+    stimulus.packet([(vse.TOLERANCE, 8), (vse.STATUS_CLEAR, border_data(BORDER_COLORS[0])),
+                     (0x07, border_data(BORDER_COLORS[2])), (0x0D, border_data(BORDER_COLORS[3])),
+                     (0x85, border_data(BORDER_COLORS[4])), (0x06, border_data(BORDER_COLORS[2]))])
+    stimulus.line(border_line(width, 2, [(14, 18)]))
+
+    # Rewritten between frames, with longer runs and other phases
+    setup = border_setup(width, [6 * 16 + 3, 4 * 16, 2 * 16 + 8, 9 * 16 + 15, 3 * 16 + 10, 7 * 16])
+    for view in range(vse.VIEWS):
+        setup.views[view].phase0 = pixels_per(Fraction(view, 6))
+        setup.views[view].hoffset = (-2 * view, view, -8)
+    setup.hcoef = SHARP_TABLE
+    stimulus.packet(setup.writes() + [(vse.BORDER, border_data(BORDER_COLORS[2], spare=3))])
+    for line in range(2):
+        stimulus.line(border_line(width, 10 + line, [(5, 9)]), frame_start=line == 0)
+
+    # Position 0 filled in every view, holes inside the line only
+    setup = border_setup(width, [1 * 16, 1 * 16 + 4, 0, 1 * 16 + 2, 16 + 8, 0], kernel=FULL_KERNEL)
+    setup.splat_kernel = NARROW_KERNEL[:8] + FULL_KERNEL[8:]
+    stimulus.packet(setup.writes() + [(vse.BORDER, border_data(BORDER_COLORS[3]))])
+    for line in range(2):
+        stimulus.line(border_line(width, 20 + line, [(4, 8), (15, 18)]), frame_start=line == 0)
+
+    def check(model, expected):
+        _, passes = passes_of(stimulus)
+        inner = range(len(passes) - 2 * vse.VIEWS, len(passes))
+        black = change_border(stimulus, lambda index, data: 0)
+        changed = changed_passes(stimulus, black)
+        for view in range(vse.VIEWS):
+            require(any(index in changed for index, (line, pass_view, stats) in enumerate(passes)
+                        if pass_view == view and stats["hole_at_zero"]), f"border: view {view} does not show BORDER")
+        require(totals(model)["hole_after_zero"] > 0, "border misses a run of holes from position 0")
+        require(all(passes[index][2]["hole"] and not passes[index][2]["hole_at_zero"] for index in inner)
+                and not changed & set(inner), "border: holes inside the line depend on BORDER")
+
+        first = border_writes(stimulus)[0]
+        stale = change_border(stimulus, lambda index, data: stimulus.records[first][1] & 0xFFFFFFFF)
+        stale_changed = changed_passes(stimulus, stale)
+        require(set(range(vse.VIEWS, 3 * vse.VIEWS)) & stale_changed, "border: the rewrite between lines is not seen")
+        require(set(range(3 * vse.VIEWS, 5 * vse.VIEWS)) & stale_changed,
+                "border: the rewrite between frames is not seen")
+
+        # Decodes of a neighbouring address and a write enable stuck high
+        for address in (vse.TOLERANCE, vse.STATUS_CLEAR, 0x07, 0x0D, vse.SPLAT_KERNEL + 5, vse.HCOEF + 5,
+                        view_register(0, vse.ROWSEL), 0x85):
+            def also(index, written, data, address=address):
+                return [(written, data)] + ([(vse.BORDER, data)] if written == address else [])
+            require(changed_passes(stimulus, rewrite(stimulus, also)), f"border: a BORDER decode of {address:#04x}")
+        every = rewrite(stimulus, lambda index, written, data: [(written, data), (vse.BORDER, data)])
+        require(changed_passes(stimulus, every), "border: a BORDER write on every beat")
+        require_border_bits(stimulus, "border")
+        require(final_status(expected) == 0, "border sets a flag")
+
+    return stimulus, check
+
+
+def border_reset():
+    width = 24
+    stimulus = Stimulus()
+    disparities = [3 * 16, 2 * 16 + 7, 5 * 16 + 2, 2 * 16, 4 * 16 + 11, 6 * 16]
+
+    # Reset in mid traffic, with a line half received and the passes of the line before on the output
+    setup = border_setup(width, disparities)
+    stimulus.packet([(vse.BORDER, border_data(BORDER_COLORS[4]))] + setup.writes())
+    for line in range(2):
+        stimulus.line(border_line(width, line, [(10, 14)]), frame_start=line == 0)
+    stimulus.line(border_line(width, 2)[:12])
+    stimulus.reset(length=4)
+
+    # BORDER is black again after the reset, and a later reset stops a line on the output
+    kept = len(stimulus.records)
+    setup = border_setup(width, [disparity + 16 for disparity in disparities])
+    stimulus.packet(setup.writes())
+    for line in range(2):
+        stimulus.line(border_line(width, 4 + line, [(6, 12)]), frame_start=line == 0)
+    stimulus.quiet()
+    stimulus.line(border_line(width, 6, [(6, 12)]))
+    stimulus.reset(length=3, wait=60)
+
+    # BORDER in the first configuration beat after the reset
+    after = len(stimulus.records)
+    stimulus.packet([(vse.BORDER, border_data(BORDER_COLORS[0]))] + setup.writes())
+    for line in range(2):
+        stimulus.line(border_line(width, 8 + line, [(16, 20)]), frame_start=line == 0)
+
+    def check(model, expected):
+        require(sum(1 for record in expected if record[0] == BOUNDARY) == 2, "border_reset needs two boundaries")
+        _, passes = passes_of(stimulus)
+        require(all(stats["hole_at_zero"] for _, _, stats in passes), "border_reset needs holes at position 0")
+
+        # The same stimulus with BORDER written again at the start of the packet after the first reset
+        survived = Stimulus()
+        survived.records = stimulus.records[:kept]
+        survived.packet([(vse.BORDER, border_data(BORDER_COLORS[4]))], complete=False)
+        survived.records += stimulus.records[kept:]
+        changed = changed_passes(stimulus, survived)
+        require(set(range(2 * vse.VIEWS, 4 * vse.VIEWS)) <= changed, "border_reset: a BORDER kept over reset")
+
+        require(border_writes(stimulus)[-1] == after, "border_reset: BORDER is not the first beat after the reset")
+        lost = change_border(stimulus, lambda index, data: 0 if index == after else data)
+        require(set(range(5 * vse.VIEWS, 7 * vse.VIEWS)) <= changed_passes(stimulus, lost),
+                "border_reset: the BORDER write after the reset is not seen")
+
+    return stimulus, check
+
+
+# PHASE, LINE INDEX AND CLEAR ORDER
+
+def steady_setup(width, disparities):
+    """Every view shifts the whole line by its disparity in 1/16 pixel, with the lead that centres it."""
+    setup = Setup(width)
+    for view, disparity in enumerate(disparities):
+        setup.set_view_words(view, [shift_word(disparity)] * vse.INTERVALS)
+        setup.views[view].lead = (disparity >> 4) - 2
+    return setup
+
+
+def ramp_line(width, line):
+    pixels = []
+    for x in range(width):
+        pixels.append(((x * 53 + line * 101 + 17) % 1024, (900 - x * 37 + line * 59) % 1024,
+                       (x * x * 7 + line * 29 + 300) % 1024, 60 + (x * 5 + line * 3) % 40))
+    return pixels
+
+
+def site_offset(settings, channel):
+    return vse.sample_position(0, settings.phase0, settings.hoffset[channel])
+
+
+def phase0_wide():
+    width = 24
+    stimulus = Stimulus()
+
+    # View 1 as reported: PHASE0 3.9375 pixels and HOFFSET +3.0625, so site j samples position 3 j + 7.
+    # Views 2 to 5 add offsets of 127, 111 and below, and negative ones.
+    setup = steady_setup(width, [16 * 2, 16 * 3 + 4, 16 * 2 + 8, 16 * 4, 16 * 3, 16 * 2 + 12])
+    setup.hcoef = [[0, 64, 0, 0]] * 16
+    setup.vcoef = [[0, 0, 0, 64]] * 16
+    phase0 = [0, 0x3F000, 0x3FFFF, 0x2F800, 0x30000, 0x3C000]
+    hoffset = [(0, 0, 0), (49, 49, 49), (63, 48, 56), (63, 63, 63), (0, -64, 15), (-64, 0, 40)]
+    for view in range(vse.VIEWS):
+        setup.views[view].phase0 = phase0[view]
+        setup.views[view].hoffset = hoffset[view]
+    stimulus.packet(setup.writes())
+    stimulus.line(ramp_line(width, 0), frame_start=True)
+
+    def check(model, expected):
+        views = setup.views
+        require([site_offset(views[1], c) for c in range(3)] == [112] * 3, "phase0_wide: view 1 offset is not 112")
+        require(site_offset(views[2], 0) == 127, "phase0_wide misses the largest site offset")
+        require(max(site_offset(views[3], c) for c in range(3)) == 111, "phase0_wide: view 3 is not at 111")
+        stats = totals(model)
+        for key in ("up_step", "down_step", "late", "beyond", "off_line_w", "off_line_y"):
+            require(stats[key] == 0, f"phase0_wide has {stats[key]} {key}")
+        require(stats["hole"] == stats["hole_at_zero"] + stats["hole_after_zero"], "phase0_wide has inner holes")
+        beats = split_passes(model, expected)
+        for view in (1, 2):
+            for channel in range(3):
+                inside = [site for site in range(width // 3)
+                          if vse.sample_position(site, views[view].phase0, views[view].hoffset[channel]) >> 4 < width]
+                values = {beats[view][3 * site + channel][0] & 0x3FF for site in inside}
+                require(len(inside) >= 5 and len(values) == len(inside),
+                        f"phase0_wide: view {view} channel {channel} repeats a value")
+        require(final_status(expected) == 0, "phase0_wide sets a flag")
+
+    return stimulus, check
+
+
+def line_wrap():
+    width = 24
+    lines = 2056
+    stimulus = Stimulus()
+
+    # Lines 0 to 2055 in one frame, so the index wraps at line 2048 while the history goes on.
+    # A vertical term moves the warp with the line index, and the slants wrap the phase near 2048.
+    setup = steady_setup(width, [16 * 2, 16 * 3 + 4, 16 * 2 + 8, 16 * 4, 16 * 3, 16 * 2 + 12])
+    vertical = [8, -8, 0, 6, -6, 4]
+    for view in range(vse.VIEWS):
+        disparity = setup.words[vse.INTERVALS * view][2]
+        setup.set_view_words(view, [shift_word(disparity, vertical=vertical[view])] * vse.INTERVALS)
+        settings = setup.views[view]
+        settings.phase0 = pixels_per(Fraction(view, 4))
+        settings.slant = pixels_per(Fraction(2 + 3 * view, 17))
+        settings.hoffset = (view - 2, 3 - view, 2 * view)
+        settings.vphase = (view, 8 + view, 15 - 2 * view)
+        settings.rowsel = (view & 1, (view >> 1) & 1, 1 - (view & 1))
+    stimulus.packet(setup.writes())
+    for line in range(lines):
+        stimulus.line(ramp_line(width, line), frame_start=line == 0)
+
+    def check(model, expected):
+        require([line for line, view, _ in model.passes if view == 0] == list(range(lines)),
+                "line_wrap does not render one frame of 2056 lines")
+        require(sum(1 for record in output_beats(expected) if record[2] & 1) == 1,
+                "line_wrap has a frame marker after its first line")
+        for view in range(vse.VIEWS):
+            require(all(setup.vcoef[phase][t] for phase in setup.views[view].vphase for t in range(4)),
+                    f"line_wrap: view {view} leaves a vertical tap at zero")
+        word0 = setup.words[0]
+        require(vse.warp(word0, 0, 2047, 100).x2q != vse.warp(word0, 0, 0, 100).x2q,
+                "line_wrap: the warp does not depend on the line index")
+        wraps = {view for line, view, stats in model.passes if 2048 <= line <= 2050 and stats["wrap"]}
+        require(len(wraps) >= 2, "line_wrap: too few views wrap their phase at lines 2048 to 2050")
+        stats = totals(model)
+        for key in ("up_step", "down_step", "late", "beyond", "off_line_w", "off_line_y"):
+            require(stats[key] == 0, f"line_wrap has {stats[key]} {key}")
+        require(final_status(expected) == 0, "line_wrap sets a flag")
+
+        # A history that restarted at the wrap would change lines 2048 to 2050 in every view
+        restarted = Stimulus()
+        restarted.packet(setup.writes())
+        for line in range(2048, 2051):
+            restarted.line(ramp_line(width, line), frame_start=line == 2048)
+        restarted_model, restarted_expected = simulate(restarted)
+        first = 2048 * vse.VIEWS
+        kept = [[beat[0] for beat in one] for one in split_passes(model, expected)[first:first + 3 * vse.VIEWS]]
+        fresh = [[beat[0] for beat in one] for one in split_passes(restarted_model, restarted_expected)]
+        for view in range(vse.VIEWS):
+            for line in range(3):
+                index = vse.VIEWS * line + view
+                require(kept[index] != fresh[index], f"line_wrap: line {2048 + line} view {view} hides a restart")
+
+    return stimulus, check
+
+
+def clear_order():
+    width = 24
+    stimulus = Stimulus()
+
+    # A first line sets tap_dropped (view 0's lead is 4 pixels too far on) and off_line (view 5
+    # half a line off in one interval), so the final flags show that the clear was applied.
+    setup = steady_setup(width, [16 * 2, 16 * 3, 16 * 2 + 8, 16 * 4, 16 * 3, 16 * 2])
+    setup.views[0].lead += 4
+    setup.words[vse.INTERVALS * 5 + 2] = shift_word(16 * 2, h5=8)
+    stimulus.packet(setup.writes())
+    stimulus.line(ramp_line(width, 0), frame_start=True)
+    stimulus.quiet()
+
+    # With the block idle, a clear of one beat and at once a line of one beat
+    clear = len(stimulus.records)
+    stimulus.packet([(vse.STATUS_CLEAR, 0)])
+    stimulus.line(ramp_line(width, 1)[:1])
+
+    def check(model, expected):
+        records = stimulus.records
+        require(records[clear - 1] == (QUIET,), "clear_order: the block is not idle before the clear")
+        require(configuration_beats(records)[-1] == clear and records[clear][1] >> 32 == vse.STATUS_CLEAR
+                and records[clear][3] == 1, "clear_order: the clear is not a packet of one beat")
+        require(len(records) == clear + 2 and records[clear + 1][0] == SOURCE_BEAT
+                and records[clear + 1][2] & 1 == 0 and records[clear + 1][3] == 1,
+                "clear_order: a line of one beat does not follow the clear at once")
+        before = Stimulus()
+        before.records = records[:clear]
+        require(simulate(before)[0].flags == vse.TAP_DROPPED | vse.OFF_LINE,
+                "clear_order: the flags before the clear are not tap_dropped and off_line")
+        require(final_status(expected) == vse.BAD_LINE, "clear_order flags")
+
+    return stimulus, check
+
+
 CASES = {
     "workload": (workload, "four 1920-pixel lines, leads up to 127, steps of 8 pixels in the band, no step or drop"),
     "reset": (reset, "resets mid-line, with the output busy and at every cycle of a pass, then a clean frame"),
@@ -979,6 +1374,11 @@ CASES = {
     "splat_rules": (splat_rules, "replace, accumulate within the tolerance, hide, weight ceiling, zero weights, holes"),
     "off_line": (off_line, "w' at both bounds and negative, y half a line off and drifting off, a run before a step"),
     "random": (random_traffic, "random configuration, matrices and traffic with gaps over frames of 24 to 36 pixels"),
+    "border": (border, "BORDER at holes from position 0 in every view, rewritten between lines and frames, inner holes"),
+    "border_reset": (border_reset, "BORDER black after a reset in mid traffic, then written in the first beat after one"),
+    "phase0_wide": (phase0_wide, "line 0 with PHASE0 of 3.9375 pixels and HOFFSET up to +3.9375, site offsets 112 to 127"),
+    "line_wrap": (line_wrap, "a frame of 2056 lines, the line index wrapping from 2047 to 0 with the history kept"),
+    "clear_order": (clear_order, "STATUS_CLEAR of one beat with the block idle, then at once a line of one beat"),
 }
 
 

@@ -9,6 +9,7 @@ MATRIX_WORDS = 64
 WIDTH_AT_RESET = 1920
 WEIGHT_CEILING = 64
 PHASE_WRAP = 3 << 16
+LINE_INDICES = 2048
 
 # REGISTER MAP
 
@@ -17,6 +18,7 @@ TOLERANCE = 0x01
 MATRIX_ADDR = 0x02
 MATRIX_DATA = 0x03
 STATUS_CLEAR = 0x04
+BORDER = 0x05
 SPLAT_KERNEL = 0x10
 HCOEF = 0x20
 VCOEF = 0x30
@@ -76,6 +78,7 @@ class Settings:
     def __init__(self):
         self.width = WIDTH_AT_RESET
         self.tolerance = 0
+        self.border = (0, 0, 0)
         self.splat_kernel = [[0] * 4 for _ in range(PHASES)]
         self.hcoef = [[0] * 4 for _ in range(PHASES)]
         self.vcoef = [[0] * 4 for _ in range(PHASES)]
@@ -126,6 +129,8 @@ def write_register(settings, matrix, address, data):
             settings.matrix_count = count + 1
     elif address == STATUS_CLEAR:
         return True
+    elif address == BORDER:
+        settings.border = tuple((data >> (10 * c)) & 0x3FF for c in range(3))
     elif SPLAT_KERNEL <= address < SPLAT_KERNEL + PHASES:
         settings.splat_kernel[address - SPLAT_KERNEL] = [(data >> (4 * t)) & 15 for t in range(4)]
     elif HCOEF <= address < HCOEF + PHASES:
@@ -323,16 +328,21 @@ def normalize(entry):
     return tuple(min(1023, round_half_up(total * RECIPROCAL[entry.weight], 16)) for total in entry.sums)
 
 
-def normalize_line(entries, stats):
+def normalize_line(entries, stats, border=(0, 0, 0)):
     colors = []
-    previous = (0, 0, 0)
+    previous = border
+    leading = True
     for position, entry in enumerate(entries):
         color = normalize(entry)
         if color is None:
             stats["hole"] += 1
             if position == 0:
                 stats["hole_at_zero"] += 1
+            elif leading:
+                stats["hole_after_zero"] += 1
             color = previous
+        else:
+            leading = False
         colors.append(color)
         previous = color
     return colors
@@ -371,7 +381,7 @@ def hfilter(colors, phase, hoffset, hcoef, stats):
 # VERTICAL FILTER
 
 class ViewHistory:
-    """Phase, wraps and stored lines of one view within a frame."""
+    """Phase, wraps and stored lines of one view within a frame, by the frame's line count."""
 
     def __init__(self):
         self.line = -1
@@ -465,25 +475,27 @@ def check_width(width):
 def render_pass(settings, matrix, view, line, pixels, history, entries=ACCUM_ENTRIES):
     """Render one view pass of a source line of (red, green, blue, depth) pixels.
 
-    The history of the view is advanced to the line and takes the filtered line.
+    line counts the lines since the frame's first line. The history of the view is
+    advanced to it and takes the filtered line.
     """
     width = settings.width
     check_width(width)
     if len(pixels) != width:
         raise ModelError(f"line of {len(pixels)} pixels for WIDTH {width}")
-    if line >= 2048:
-        raise ModelError("line index beyond 11 bits")
 
     view_settings = settings.views[view]
     history.advance(line, view_settings)
     stats = Counter()
+
+    # The warp sees the 11-bit line index, which wraps from 2047 to 0 within the frame
+    y = line % LINE_INDICES
 
     accumulator = RegisterFile(entries, width, settings.tolerance, stats)
     accumulator.start(view_settings.lead)
     off_line = False
     for x, (red, green, blue, depth) in enumerate(pixels):
         word = matrix.read(INTERVALS * view + (depth >> 5))
-        result = warp(word, x, line, depth)
+        result = warp(word, x, y, depth)
         if result.x2q is None:
             stats["off_line_" + result.reason] += 1
             off_line = True
@@ -493,7 +505,7 @@ def render_pass(settings, matrix, view, line, pixels, history, entries=ACCUM_ENT
         accumulator.pixel(base, taps)
     accumulator.finish()
 
-    colors = normalize_line(accumulator.output, stats)
+    colors = normalize_line(accumulator.output, stats, settings.border)
     filtered = hfilter(colors, history.phase, view_settings.hoffset, settings.hcoef, stats)
     values = vfilter(history, filtered, settings.vcoef, view_settings.vphase, stats)
     history.store(filtered)

@@ -53,6 +53,7 @@ module vse #(
   logic [31:0]  cfg_wr_data;
   logic [10:0]  cfg_width;
   logic [7:0]   cfg_tolerance;
+  logic [29:0]  cfg_border;
   logic [255:0] cfg_splat_kernel;
   logic [511:0] cfg_hcoef;
   logic [511:0] cfg_vcoef;
@@ -86,6 +87,8 @@ module vse #(
   logic        pass_start;
   logic [2:0]  pass_view;
   logic [10:0] pass_line;
+  logic [1:0]  pass_slot;
+  logic [1:0]  pass_held;
   logic [17:0] pass_phi;
   logic [2:0]  pass_wrap;
   logic        pass_first_line;
@@ -134,6 +137,7 @@ module vse #(
     .cfg_wr_data      (cfg_wr_data),
     .cfg_width        (cfg_width),
     .cfg_tolerance    (cfg_tolerance),
+    .cfg_border       (cfg_border),
     .cfg_splat_kernel (cfg_splat_kernel),
     .cfg_hcoef        (cfg_hcoef),
     .cfg_vcoef        (cfg_vcoef),
@@ -214,6 +218,8 @@ module vse #(
     .pass_start       (pass_start),
     .pass_view        (pass_view),
     .pass_line        (pass_line),
+    .pass_slot        (pass_slot),
+    .pass_held        (pass_held),
     .pass_phi         (pass_phi),
     .pass_wrap        (pass_wrap),
     .pass_first_line  (pass_first_line),
@@ -368,6 +374,7 @@ module vse #(
     .reset        (reset),
     .scan_en      (scan_en),
     .stall        (stall),
+    .cfg_border   (cfg_border),
     .drain_valid  (drain_valid),
     .drain_pos    (drain_pos),
     .drain_sum_r  (drain_sum_r),
@@ -431,7 +438,8 @@ module vse #(
     .stall           (stall),
     .pass_start      (pass_start),
     .pass_view       (pass_view),
-    .pass_line       (pass_line),
+    .pass_slot       (pass_slot),
+    .pass_held       (pass_held),
     .pass_wrap       (pass_wrap),
     .pass_first_line (pass_first_line),
     .cfg_vcoef       (cfg_vcoef),

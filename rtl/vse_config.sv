@@ -10,6 +10,7 @@ module vse_config (
 
   output logic [10:0]  cfg_width,
   output logic [7:0]   cfg_tolerance,
+  output logic [29:0]  cfg_border,
   output logic [255:0] cfg_splat_kernel,
   output logic [511:0] cfg_hcoef,
   output logic [511:0] cfg_vcoef,
@@ -32,6 +33,7 @@ module vse_config (
   localparam logic [7:0] ADDR_MATRIX_ADDR  = 8'h02;
   localparam logic [7:0] ADDR_MATRIX_DATA  = 8'h03;
   localparam logic [7:0] ADDR_STATUS_CLEAR = 8'h04;
+  localparam logic [7:0] ADDR_BORDER       = 8'h05;
   localparam logic [7:0] ADDR_SPLAT_KERNEL = 8'h10;
   localparam logic [7:0] ADDR_HCOEF        = 8'h20;
   localparam logic [7:0] ADDR_VCOEF        = 8'h30;
@@ -81,6 +83,7 @@ module vse_config (
   // SCALAR REGISTERS
   logic width_clock;
   logic tolerance_clock;
+  logic border_clock;
 
   vse_clock_gate u_width_gate (
     .clk         (clk),
@@ -102,6 +105,17 @@ module vse_config (
 
   always_ff @(posedge tolerance_clock) begin
     cfg_tolerance <= bus[7:0];
+  end
+
+  vse_clock_gate u_border_gate (
+    .clk         (clk),
+    .enable      ((write_valid & (write_address == ADDR_BORDER)) | bank_reset),
+    .test_enable (scan_en),
+    .gated_clk   (border_clock)
+  );
+
+  always_ff @(posedge border_clock) begin
+    cfg_border <= bus[29:0];
   end
 
   // PHASE TABLES
@@ -329,12 +343,8 @@ module vse_config (
   end
 
   // STATUS CLEAR
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      status_clear <= 1'b0;
-    end else begin
-      status_clear <= write_valid & (write_address == ADDR_STATUS_CLEAR);
-    end
-  end
+  // The clear is taken at the write request, the stage at which the input raises its line
+  // events, so that a bad line right behind the clear in the stream keeps its flag.
+  assign status_clear = cfg_wr_en & (cfg_wr_addr == ADDR_STATUS_CLEAR);
 
 endmodule

@@ -29,8 +29,8 @@ module vse_hfilter (
 );
 
   // The newest tap of channel c lies tap_delay[c] positions behind the newest position, so
-  // the history reaches ten positions back and each channel keeps its three older taps.
-  localparam int HISTORY = 11;
+  // the history reaches eleven positions back and each channel keeps its three older taps.
+  localparam int HISTORY = 12;
 
   logic advance;
 
@@ -41,9 +41,9 @@ module vse_hfilter (
   // into a tap delay and a coefficient phase, both fixed for the pass.
   logic [20:0] view_hoffset;
   logic [6:0]  phase_rounded;
-  logic [7:0]  site_offset [3];   // signed, -64 to 111
+  logic [7:0]  site_offset [3];   // signed, -64 to 127
   logic        setup;
-  logic [3:0]  tap_delay [3];     // 6 - floor(site_offset / 16), 0 to 10
+  logic [3:0]  tap_delay [3];     // 7 - floor(site_offset / 16), 0 to 11
   logic [6:0]  column_offset [3]; // signed, (3 site_offset + 20) >>> 3
   logic [13:0] column_limit;      // 6 W - 1
   logic [12:0] column_limit_half; // 3 W - 1: 6 W - 1 is always odd, so its lowest bit is a constant
@@ -86,7 +86,7 @@ module vse_hfilter (
 
     always_ff @(posedge clk) begin
       if (setup) begin
-        tap_delay[c] <= 4'd6 - site_offset[c][7:4];
+        tap_delay[c] <= 4'd7 - site_offset[c][7:4];
         column_offset[c] <= column_sum[9:3];
       end
     end
@@ -101,7 +101,7 @@ module vse_hfilter (
   assign column_limit = {column_limit_half, 1'b1};
 
   // POSITION HISTORY
-  // Position W - 1 is repeated six times after the line, so the taps past the end clamp
+  // Position W - 1 is repeated seven times after the line, so the taps past the end clamp
   // without any address arithmetic. Taps before position 0 are replaced at the select.
   logic        arrive;
   logic        line_start;
@@ -159,7 +159,8 @@ module vse_hfilter (
   end
 
   // SITE TRIGGER
-  // Site j is complete when position 3 j + 8 arrives, whatever the channel offsets.
+  // Site j is complete when position 3 j + 9 arrives, whatever the channel offsets. A
+  // PHASE0 of 3 pixels or more puts the last tap of line 0 there.
   logic        pipe_clock;
   logic [3:0]  countdown;       // positions still to come before the next site
   logic [1:0]  sites_seen;      // saturates at 2
@@ -182,7 +183,7 @@ module vse_hfilter (
       trigger <= shift & ~line_start & (countdown == 4'd0);
       trigger_last <= replicate & (tail_count == 3'd1);
       if (arrive & norm_last) begin
-        tail_count <= 3'd6;
+        tail_count <= 3'd7;
       end else if (replicate) begin
         tail_count <= tail_count - 3'd1;
       end
@@ -191,7 +192,7 @@ module vse_hfilter (
 
   always_ff @(posedge pipe_clock) begin
     if (line_start) begin
-      countdown <= 4'd7;
+      countdown <= 4'd8;
     end else if (shift & (countdown == 4'd0)) begin
       countdown <= 4'd2;
     end else if (shift) begin

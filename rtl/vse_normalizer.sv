@@ -4,6 +4,7 @@ module vse_normalizer (
   input  logic        reset,
   input  logic        scan_en,
   input  logic        stall,
+  input  logic [29:0] cfg_border,   // {blue, green, red}
 
   input  logic        drain_valid,
   input  logic [10:0] drain_pos,
@@ -168,7 +169,7 @@ module vse_normalizer (
     if (~partial_hole) begin
       norm_color <= color;
     end else if (partial_pos == 11'd0) begin
-      norm_color <= 30'd0;
+      norm_color <= cfg_border;
     end
   end
 

@@ -20,6 +20,8 @@ module vse_sequencer (
   output logic         pass_start,
   output logic [2:0]   pass_view,
   output logic [10:0]  pass_line,
+  output logic [1:0]   pass_slot,
+  output logic [1:0]   pass_held,
   output logic [17:0]  pass_phi,
   output logic [2:0]   pass_wrap,
   output logic         pass_first_line,
@@ -238,6 +240,8 @@ module vse_sequencer (
     if (reset) begin
       pass_view <= 3'd0;
       pass_line <= 11'd0;
+      pass_slot <= 2'd0;
+      pass_held <= 2'd0;
       pass_phi <= 18'd0;
       pass_wrap <= 3'd0;
       pass_first_line <= 1'b0;
@@ -248,6 +252,13 @@ module vse_sequencer (
       pass_first_line <= first_line;
       if (line_start) begin
         pass_line <= first_line ? 11'd0 : pass_line + 11'd1;
+      end
+      if (line_start & first_line) begin
+        pass_slot <= 2'd0;
+        pass_held <= 2'd0;
+      end else if (line_start) begin
+        pass_slot <= (pass_slot == 2'd2) ? 2'd0 : pass_slot + 2'd1;
+        pass_held <= (pass_held == 2'd3) ? 2'd3 : pass_held + 2'd1;
       end
     end
   end

@@ -7,7 +7,8 @@ module vse_vfilter (
 
   input  logic         pass_start,
   input  logic [2:0]   pass_view,
-  input  logic [10:0]  pass_line,
+  input  logic [1:0]   pass_slot,
+  input  logic [1:0]   pass_held,
   input  logic [2:0]   pass_wrap,
   input  logic         pass_first_line,
 
@@ -42,31 +43,15 @@ module vse_vfilter (
   assign accept = hsub_valid & advance;
 
   // PASS CONTEXT
-  // Lines before the frame's first line read line 0, whose slot is 0, so the taps replicate
-  // it with no select. Stored line k of the contexts below is line n - 1 - k.
-  logic [1:0]  line_slot;
+  // The slot steps once a line and restarts only at a frame's first line, not at the line
+  // index's wrap. Lines before the frame's first line read line 0, whose slot is 0, so the
+  // taps replicate it with no select. Stored line k of the contexts below is line n - 1 - k.
   logic [2:0]  line_held;       // line n - 1 - k exists
   logic [5:0]  view_select;     // one-hot
   logic        first_line;
   logic [2:0]  site_offset;     // o_1 to o_3
   logic [11:0] pass_vphase;
   logic [11:0] view_vphase;
-
-  function automatic logic [1:0] modulo3(input logic [10:0] value);
-    logic [1:0] remainder;
-    remainder = 2'd0;
-    for (int i = 10; i >= 0; i--) begin
-      case ({remainder, value[i]})
-        3'b000: remainder = 2'd0;
-        3'b001: remainder = 2'd1;
-        3'b010: remainder = 2'd2;
-        3'b011: remainder = 2'd0;
-        3'b100: remainder = 2'd1;
-        default: remainder = 2'd2;
-      endcase
-    end
-    return remainder;
-  endfunction
 
   function automatic logic [7:0] slot_base(input logic [1:0] slot);
     case (slot)
@@ -88,10 +73,9 @@ module vse_vfilter (
     endcase
   end
 
-  assign line_slot = modulo3(pass_line);
-  assign line_held[0] = pass_line != 11'd0;
-  assign line_held[1] = pass_line[10:1] != 10'd0;
-  assign line_held[2] = (pass_line[10:2] != 9'd0) | (pass_line[1:0] == 2'b11);
+  assign line_held[0] = pass_held != 2'd0;
+  assign line_held[1] = pass_held[1];
+  assign line_held[2] = pass_held == 2'd3;
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
@@ -150,10 +134,10 @@ module vse_vfilter (
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      read_address[0] <= line_held[0] ? slot_base(line_slot == 2'd0 ? 2'd2 : line_slot - 2'd1) : 8'd0;
-      read_address[1] <= line_held[1] ? slot_base(line_slot == 2'd2 ? 2'd0 : line_slot + 2'd1) : 8'd0;
-      read_address[2] <= line_held[2] ? slot_base(line_slot) : 8'd0;
-      write_address <= slot_base(line_slot);
+      read_address[0] <= line_held[0] ? slot_base(pass_slot == 2'd0 ? 2'd2 : pass_slot - 2'd1) : 8'd0;
+      read_address[1] <= line_held[1] ? slot_base(pass_slot == 2'd2 ? 2'd0 : pass_slot + 2'd1) : 8'd0;
+      read_address[2] <= line_held[2] ? slot_base(pass_slot) : 8'd0;
+      write_address <= slot_base(pass_slot);
     end else begin
       if (read_issue) begin
         read_address[read_line] <= read_address[read_line] + 8'd1;

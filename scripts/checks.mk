@@ -13,16 +13,16 @@ CHECKS_DB ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb $(CHECKS_RESUL
   check-register-file check-workload check-workload-bad
 
 # FOUR-STATE RESET
-check-four-state: $(SRC_STAMP)
-	$(PYTHON) scripts/four_state.py --design $(SRC_DESIGN) --out $(CHECKS_BUILD)/four_state
+check-four-state:
+	$(PYTHON) scripts/four_state.py --out $(CHECKS_BUILD)/four_state
 
 # The bad case is a copy of the RTL in which status_bad_line has lost its reset.
-check-four-state-bad: $(SRC_STAMP)
+check-four-state-bad:
 	rm -rf $(CHECKS_BUILD)/four_state_bad
 	mkdir -p $(CHECKS_BUILD)/four_state_bad
-	cp -r $(SRC_BUILD)/rtl $(CHECKS_BUILD)/four_state_bad/
+	cp -r rtl $(CHECKS_BUILD)/four_state_bad/
 	patch -s -p1 -d $(CHECKS_BUILD)/four_state_bad < tests/cases/faults/lost_reset.patch
-	$(PYTHON) scripts/four_state.py --design $(SRC_DESIGN) --rtl $(CHECKS_BUILD)/four_state_bad/rtl --out $(CHECKS_BUILD)/four_state_bad \
+	$(PYTHON) scripts/four_state.py --rtl $(CHECKS_BUILD)/four_state_bad/rtl --out $(CHECKS_BUILD)/four_state_bad \
 	  > $(CHECKS_BUILD)/four_state_bad/check.log 2>&1; test $$? -eq 1
 	grep '^FOUR-STATE ERROR status_bad_line unknown' $(CHECKS_BUILD)/four_state_bad/check.log
 	grep -q '^FOUR-STATE FAIL' $(CHECKS_BUILD)/four_state_bad/check.log
@@ -75,15 +75,15 @@ check-register-file:
 	  VSE_REPORT_STRICT=1 VSE_REPORT=$(abspath $(CHECKS_BUILD)/register_file.txt)
 
 # WORKLOAD REGISTER-FILE FIGURES
-check-workload: $(SRC_STAMP)
-	$(PYTHON) scripts/workload_figures.py --design $(SRC_DESIGN) --out $(CHECKS_BUILD)/workload
+check-workload:
+	$(PYTHON) scripts/workload_figures.py --out $(CHECKS_BUILD)/workload
 
 # The bad case is a copy of the RTL in which the register file's lane_enable has another name.
-check-workload-bad: $(SRC_STAMP)
+check-workload-bad:
 	rm -rf $(CHECKS_BUILD)/workload_bad
 	mkdir -p $(CHECKS_BUILD)/workload_bad
-	cp -r $(SRC_BUILD)/rtl $(CHECKS_BUILD)/workload_bad/
+	cp -r rtl $(CHECKS_BUILD)/workload_bad/
 	patch -s -p1 -d $(CHECKS_BUILD)/workload_bad < tests/cases/faults/lane_enable_renamed.patch
-	$(PYTHON) scripts/workload_figures.py --design $(SRC_DESIGN) --rtl $(CHECKS_BUILD)/workload_bad/rtl --out $(CHECKS_BUILD)/workload_bad \
+	$(PYTHON) scripts/workload_figures.py --rtl $(CHECKS_BUILD)/workload_bad/rtl --out $(CHECKS_BUILD)/workload_bad \
 	  > $(CHECKS_BUILD)/workload_bad/check.log 2>&1; test $$? -eq 1
 	grep '^WORKLOAD FAIL: the probe did not attach to the design' $(CHECKS_BUILD)/workload_bad/check.log

@@ -1,5 +1,5 @@
 include = ["signoff/vse.limits.toml", "signoff/vse_power.toml"]
-design = "patches/design.json"
+design = "design.json"
 patience = 4
 
 [files]
