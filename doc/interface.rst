@@ -148,10 +148,12 @@ Configuration beats (``s_axis_tuser[0] = 1``) each write one register:
 ``s_axis_tdata[39:32]`` is the address and ``s_axis_tdata[31:0]`` the data.
 A configuration packet waits at the input until every line received before it
 has been rendered and the render pipeline and the output skid buffer are
-empty, and is then written one beat a cycle, from the cycle in which
-``status_idle`` rises. Meanwhile up to three beats of the packet, or of the
-packets behind it, enter the input buffer, and ``s_axis_tready`` then stays low
-until it rises together with ``status_idle``. None of these beats acts early.
+empty, and is then written one beat a cycle. The first beat that waited acts
+as a beat accepted at the edge two cycles before the one at which
+``status_idle`` rises, and each further beat one edge later. Meanwhile up to
+three beats of the packet, or of the packets behind it, enter the input
+buffer, and ``s_axis_tready`` then stays low until it rises together with
+``status_idle``. None of these beats acts early.
 Configuration is therefore applied in stream order, and no pass ever sees a
 register or matrix change.
 
@@ -279,8 +281,8 @@ pass starts.
 
 Every status output comes from its own register. The lags below count rising
 edges from the edge at which the beat moves, or the other output changes, to
-the edge at which the output changes. A source beat that waits in the input
-buffer acts later by its wait.
+the edge at which the output changes. A source beat that waited in the input
+buffer counts from the edge given in Source stream.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +298,11 @@ buffer acts later by its wait.
      - rises
      - 4 cycles after the last output beat is accepted, or 26 cycles after
        ``status_pass_active`` falls, whichever is later. The second is the
-       later one where a pass reads past its last beat.
+       later one where a pass reads past its last beat. Where a pass reads
+       past its last beat, each cycle in which the full output buffer stalls
+       the pipeline after ``status_pass_active`` falls delays the rise by one
+       more cycle, at most one for each cycle of ``m_axis_tready`` low from 3
+       cycles before ``status_pass_active`` falls.
    * - ``status_bad_line``
      - rises
      - 3 cycles after the beat that ends a bad line is accepted (``tlast`` of
@@ -352,7 +358,8 @@ which ``rst_core_n`` is low, and ``R0`` the first at which it is high again.
 - A reset discards every source beat not yet written at ``E1``: the lines not
   yet rendered, the beats that wait at the input (a configuration packet
   waiting behind lines among them), and configuration beats accepted at
-  ``E0 - 3`` or later, so a matrix word that such a beat completes keeps its
+  ``E0 - 3`` or later (a beat that waited counts from the edge given in
+  Source stream), so a matrix word that such a beat completes keeps its
   old value. Output beats may still move at ``E0`` and ``E1``. They belong to
   the interrupted pass, which is never completed.
 - The reset acts at ``E2``. Every register, gated or not, takes its reset
