@@ -8,6 +8,9 @@ formats are in the interface description, and the arithmetic and floorplan in
 the specification.
 
 These notes are for release 1.3 (see the README for its sign-off state).
+The RTL in ``rtl/``, in the order that ``design.json`` lists it, is the
+source of the delivered netlist; the testbench, the reference model and the
+bench cases that verify it are in ``tb/``, ``model/`` and ``tests/cases``.
 Every figure here comes from its final database, built by ``make signoff``
 (run record "Release 1.3"), unless a figure names another run.
 

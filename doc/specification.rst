@@ -12,9 +12,9 @@ cycle. The block is one flat hard macro in ASAP7, clocked by ``clk_core`` at
 The ports, the register map, the beat formats and the outcome of requests
 that meet on one resource are given in the interface description. This
 document gives the arithmetic, the pipeline, the floorplan and the clocking.
-The reference model follows it bit for bit. This is release 1.3, whose RTL,
-testbench and model are release 1.1's with the patches in ``patches/``
-applied (see the README).
+The reference model follows it bit for bit. This is release 1.3: the RTL in
+``rtl/``, the testbench in ``tb/``, the model in ``model/`` and the bench cases
+in ``tests/cases`` are its sources, as ``design.json`` lists them.
 
 Views and lattice
 -----------------

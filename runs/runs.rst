@@ -364,3 +364,16 @@ steps are in the last two columns (earlier runs did not record them).
      - ``15_release_1_3.rst``
      - flow 95 min 56 s, sign-off 20 min, own checks about 7 min
      - not read
+   * - release 1.3 with its sources in ``rtl/``, ``tb/``, ``model/`` and ``tests/cases``: clean checkout, ``make final`` at ``c1ad350``, ``make signoff SIGNOFF_ARGS=--record`` at ``cf99848``, empty build folder and HOME
+     - 12
+     - sign-off: SIGNOFF PASS (29 passed, record written, equal to the committed one); every own check passed; release run SIGNOFF PASS (30 passed); ECO patch taken
+     - +2.02
+     - 0
+     - +0.98
+     - 0
+     - 0 judged markers on 140 of 696 windows; GDS geometry equal to the working checkout's (``strmcmp``)
+     - 70,111
+     - 10,144.7
+     - ``17_sources_in_place.rst``
+     - flow 89 min 37 s (synthesis 162 s, global placement 379 s, global route 633 s, detailed route 1,641 s), sign-off about 24 min (drc 1,361 s), own checks about 6 min
+     - 32.8 GB in detailed route

@@ -22,22 +22,23 @@ colour register `BORDER` (0x05) and the mends of three RTL faults
 (horizontal filter with `PHASE0` of 3 pixels or more on line 0, the
 vertical history at the line index's wrap, and `STATUS_CLEAR` against a bad
 line right behind it), laid out anew with release 1.1's flow, floorplan
-and frozen outline. Its RTL, testbench, model and cases are release 1.1's
-locked files with the patches of `patches/` applied (`make src`).
+and frozen outline. Its sources are `rtl/`, `tb/`, `model/`,
+`tests/cases` and `design.json`, which lists them.
 
-Release 1.3 is **signed off**. It first passed sign-off in the working checkout: `make signoff
-SIGNOFF_ARGS=--record` at commit `c65b543`, on the final database that the
-flow built there (every stage with 12 threads), gave **SIGNOFF PASS** (29
-passed; sign-off command 1.6d, 8 jobs, extracted parasitics) and every own
-check passed (run record "Release 1.3", `runs/15_signoff_summary.txt`).
-The figures below are from that run and its database. `make signoff` in
-a clean checkout with an empty build folder (the flow at `c65b543`, the
-sign-off at `0d24a3e`, whose commits change no input of the flow) then gave
-**SIGNOFF PASS** (30 passed, the lock and record checks among them) and
-every own check passed, in about two hours on the build machine; it built
-the same netlist, and every figure that the sign-off command printed came
-out the same (`runs/16_clean_signoff_summary.txt`). The release run `signoff run
-signoff/vse.toml --release` on that database gave **SIGNOFF PASS** (30 passed).
+Release 1.3 is **signed off**. The figures below are from `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout with an empty build folder and an
+empty HOME: the flow built at commit `c1ad350` (every stage with 12 threads,
+89 min 37 s), the sign-off at `cf99848`, which changes no input of the flow
+or of sign-off. It gave **SIGNOFF PASS** (29 passed; sign-off command 1.6d,
+8 jobs, extracted parasitics; the record check is not compared in a run that
+writes it) and every own check passed; the release run `signoff run
+signoff/vse.toml --release` on that database gave **SIGNOFF PASS** (30
+passed, the record check among them). Run record "Release 1.3's sources in
+their own files" and `runs/17_clean_signoff_summary.txt` hold the lines. The
+layout is the one first signed off in the working checkout at `c65b543` (run
+record "Release 1.3"): the same netlist, the same ECO and a GDS with the
+same geometry, and every figure that the sign-off command printed came out
+the same.
 
 Release 1.2 (the border colour as an ECO on release 1.1's database) was
 never signed off, since its incremental route did not come clean; release
@@ -63,16 +64,19 @@ SIGNOFF PASS from a clean checkout at `48334e4` and in its release run.
 | static IR drop | at most 3% per rail | 2.04% `VDD`, 2.31% `VSS` at 52.4 mW | sign-off |
 | SLVT share | at most 28% of cells | 25.33% | own check, final database |
 | hand-off views | model within 5 ps of the block | within 0.74 ps (late arrival of `scan_out[2]`, shift mode, TT); setup and hold within 0.01 ps; `make views-bad` fails each bad view | own views check |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) at `c65b543` in the working checkout; **SIGNOFF PASS** (30 passed) from a clean checkout of `0d24a3e` and in its release run | sign-off, final database |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 passed, record written) from a clean checkout of `c1ad350` / `cf99848`; **SIGNOFF PASS** (30 passed) in its release run | sign-off, final database |
 
 ## Status
 
 The block is signed off at release 1.3 (see above).
 What landed for release 1.3:
 
-- The three RTL mends and the border colour register as patches on the
-  locked release 1.1 files, each fault with a bench case that fails on the
-  RTL before the mends (run record "Release 1.3").
+- The three RTL mends and the border colour register in the sources, each
+  fault with a bench case that fails on the RTL before the mends (run record
+  "Release 1.3"). The RTL, testbench, model and cases of release 1.3 are the
+  locked files in `rtl/`, `tb/`, `model/` and `tests/cases`, and a clean
+  checkout builds the same layout from them (run record "Release 1.3's
+  sources in their own files").
 - The interface description and the specification corrected where the
   design did not bear them out (the input buffer when both line-buffer
   halves are full, the reset of configuration beats, the backward disparity
@@ -123,13 +127,10 @@ The test command, which CI runs through `.ci/run`, is
 
     make -j 6 --output-sync=target ci
 
-It applies the patches of `patches/` to a copy of the locked sources in
-`build/src`, runs the sign-off command's lock, design, bench, mutants and
-coverage checks on that copy (`signoff/vse.toml`), the check that the
-committed release 1.1 cases equal its model's, the check that the patched
-model gives release 1.1's cases unchanged (except `random`, which writes
-junk to 0x05), and both models' unit tests, beside synthesis and the flow
-through global placement; then, side by side on the placed database, the
+It runs the sign-off command's lock, design, bench, mutants and coverage
+checks (`signoff/vse.toml`), the check that the committed cases equal the
+model's and the model's unit tests, beside synthesis and the flow through
+global placement; then, side by side on the placed database, the
 functional and shift-mode constraint checks, the layout session (macros,
 supply pins, legalised copy), the supply grid check for VDD and VSS, the
 early sign-off run, the floorplan and scan checks and the own checks that
@@ -147,12 +148,10 @@ it took 682 s alone (run record "CI time" says where the time goes). Other targe
 
 | target | what it does |
 |---|---|
-| `make src` | release 1.3's RTL, bench, model and cases: the locked files with `patches/` applied, under `build/src`, every case written again by the patched model |
-| `make src-cases-check`, `src-model-test` | the patched model gives release 1.1's cases unchanged (except `random`); the patched model's unit tests |
 | `make bench` | the twelve testbench runs on release 1.3's RTL |
-| `make cases` | regenerates release 1.1's `tests/cases` from the locked model |
-| `make check-cases` | fails if the committed cases differ from the locked model's |
-| `make model-test` | hand-worked cases of the locked reference model |
+| `make cases` | regenerates the bench cases in `tests/cases` from the model |
+| `make check-cases` | fails if the committed cases differ from the model's |
+| `make model-test` | hand-worked cases of the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final` | flow stages, each saved as a database and redone only when its inputs' content changes; `eco` times the routed block on extracted parasitics, repairs and reroutes incrementally where setup or hold misses its margin, a pin is over its slew or capacitance limit, a clock pin is over 70 ps at SS (a driver at its largest size shares its loads with a copy of itself) or a port register lies more than 23 ps before the mean clock arrival at SS, and its patch feeds the final stage only if it routes clean, nothing gets worse and no slack drops below its margin |
 | `make signoff` | every stage from a clean checkout, the full sign-off run, then the project's own checks |
 | `make views` | hand-off views under `build/views/` (GDS, LEF, Liberty for each corner and mode, netlist, SPEF, SDC), read back and compared with the block; `VIEWS_DB` names another database |
@@ -185,11 +184,11 @@ Icarus Verilog, KLayout and Python 3.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file (release 1.1, locked) |
-| `tb/` | top-level testbench and the behavioural SRAM models (release 1.1, locked) |
-| `model/` | bit-exact Python reference model and the case generator (release 1.1, locked) |
-| `tests/cases/` | release 1.1's bench cases (locked), bad inputs of the own checks and the fault patches |
-| `patches/` | release 1.3's changes to the RTL, bench and model, its design file and the make rules that apply them |
+| `rtl/` | SystemVerilog, one module per file (release 1.3, locked) |
+| `tb/` | top-level testbench and the behavioural SRAM models (release 1.3, locked) |
+| `model/` | bit-exact Python reference model and the case generator (release 1.3, locked) |
+| `tests/` | the bench cases (locked), the model's unit tests, bad inputs of the own checks and the fault patches |
+| `design.json` | the design file: RTL in package order, bench runs and cases, macros and the model (locked) |
 | `eco/` | the border colour ECO of release 1.2, outside the build (see above) |
 | `flow/` | constraints by mode, ORFS configuration and the floorplan, power-grid, scan, clock, repair and ECO scripts |
 | `scripts/` | the project's own checks and the readers of run reports |
