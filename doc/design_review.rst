@@ -307,7 +307,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - Further ``--seed`` draws on the released GDS, each with its own
        output folder, until the windows judged together cover 90% of the die.
-     - ``make drc-cover``: not met. Six draws on release 1.1's GDS judged
-       289 of 696 windows (41.5%), no marker; the draw favours windows with
-       cells, and 90% needs about 91 draws by an estimate. Not run on
-       release 1.3's GDS.
+     - ``make drc-cover``: not met. On release 1.3's GDS the sign-off draw
+       and seeds 1 to 17 judged 400 of 696 windows (57.5%), no marker; the
+       draw favours windows with cells, the last six draws added 5 to 8
+       windows each, and 90% needs about 91 draws by an estimate (run record
+       "Release 1.3's sources in their own files").

@@ -133,3 +133,24 @@ in its dates, and the SPEF only in its ``*DATE`` line.
 
 The sign-off, own-check and release lines are in
 ``17_clean_signoff_summary.txt``.
+
+``.ci/run`` on a clean clone of ``52b4d2d`` with an empty HOME and an empty
+build folder passed in 860 s, with a drc coverage pass of three threads on
+the same machine.
+
+drc window coverage
+-------------------
+
+``make drc-cover`` ran on the final GDS of run record "Release 1.3" (the
+same geometry as this run's, by ``strmcmp``), counting that run's sign-off
+draw: seeds 1 to 5 with 3 threads (1,432 to 1,834 s a draw) beside the flow,
+then seeds 6 to 17 with 12 threads (470 to 703 s a draw), after which the
+pass was stopped. No draw found a judged marker. Windows judged together,
+of 696, after the sign-off draw and each seed::
+
+    140 201 239 266 279 288 302 311 327 338 348 358 365 372 379 384 392 400
+
+400 windows are 57.5% of the die; 90% is 627. The last six draws added 5 to
+8 windows each, since the draw favours windows that hold cells, so the
+target needs over 30 more draws, and about 91 in all by the estimate of
+release 1.1. The remaining draws were not run.

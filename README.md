@@ -93,10 +93,11 @@ Open, or shown only in part:
 
 - The hold slack at FF is +0.98 ps, against +4.59 ps in release 1.1, and
   setup +2.02 ps against +5.32 ps: both pass, with less room than before.
-- The drc deck judges 140 of the 696 windows in each draw. On release 1.1's
-  GDS six draws judged 289 windows (41.5%), no marker; the 90% coverage
-  needs about 91 draws by an estimate and has not been run on release 1.3's
-  GDS (`signoff/pending`, design review R5-2).
+- The drc deck judges 140 of the 696 windows in each draw. On release
+  1.3's GDS the sign-off draw and seeds 1 to 17 of `make drc-cover` judged
+  400 windows (57.5%), no marker; the last six draws added 5 to 8 windows
+  each, so the 90% coverage needs over 30 more draws (about 91 in all by an
+  estimate) and is not met (`signoff/pending`, design review R5-2).
 - The `clear_order` case covers one order of a clear and a bad line; a bad
   line right before a clear has no case of its own, since the bench judges
   the flags at the end of a case.
@@ -118,8 +119,8 @@ Open, or shown only in part:
   estimates, since the SRAM views are typical only and their power is their
   given figure.
 - CI's time rests on the build machine: a local run of `.ci/run` at commit
-  `c65b543` took 13 min 26 s while a sign-off run and the views shared the
-  machine.
+  `52b4d2d` took 14 min 20 s while a drc coverage pass (three threads)
+  shared the machine.
 
 ## Using the repository
 
@@ -142,8 +143,8 @@ placement stage's key, so a sign-off run never reuses a CI placement. CI
 keeps the placer's timing mode, since the SLVT share of the placed netlist
 rests on the buffers that its repair keeps (28.68% without them against the
 28% limit, in release 1.1). In a local run of `.ci/run` on a clean checkout of
-commit `c65b543` with an empty HOME, CI took 805 s, with a sign-off run and
-`make views` on the same machine; at commit `e7e63d4`, before release 1.3,
+commit `52b4d2d` with an empty HOME, CI took 860 s, with a drc coverage pass
+of three threads on the same machine; at commit `e7e63d4`, before release 1.3,
 it took 682 s alone (run record "CI time" says where the time goes). Other targets:
 
 | target | what it does |
